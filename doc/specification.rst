@@ -252,7 +252,7 @@ Each fakeregfile is taken at 1.5 mW and each fakeram_256x64 at 2.0 mW.
 8.1 Strip
 ---------
 
-The die is a 5:1 strip of 524.904 by 104.22 um between the link receivers on
+The die is a 5:1 strip of 517.992 by 104.22 um (53,985 um2) between the link receivers on
 the south edge and the readout DMA on the north edge, with the AHB-Lite
 fabric on the west edge. From west to east it holds a 10 um margin for the
 AHB port buffers, lane 0, a channel, lane 1, the top region, lane 2, a
@@ -267,10 +267,10 @@ serves beside a macro, so the flow places a tap in each of them by script.
 8.2 Lane
 --------
 
-A lane is 88.992 by 95.04 um, sized so that the routed lane is at 54%
-utilization. The outline is derived in the following table from the first
-synthesis (R001), with the placement repair measured on the first placed
-lane (R002).
+A lane is 87.264 by 95.04 um, sized so that the routed lane is at 54%
+utilization. The outline was first derived in the following table from the
+first synthesis (R001), with the placement repair measured on the first
+placed lane (R002).
 
 =================================================  ===========
 Item                                               Area (um2)
@@ -286,10 +286,29 @@ Routed total without taps                          4,409.4
 Core at 54%, with 0.4% for taps                    8,226.6
 =================================================  ===========
 
-At the core height of 93.96 um this gives a core 87.55 um wide, and the lane
-is 88.992 um wide on the 0.432 um grid. The routed lane came out at 53.0%
-(check-utilization on the routed lane), because hold repair added fewer
-cells than the estimate. Its input pins are on its south edge. The reference memories
+At the core height of 93.96 um this gave a core 87.55 um wide and a lane
+88.992 um wide on the 0.432 um grid. That lane routed at 53.0% with
+4,376.8 um2 of cells and taps (R007), because hold repair added fewer cells
+than the estimate. The outline was then corrected once, at RTL freeze, to
+the grid step nearest 54% for that area: a core of 86.184 by 93.96 um
+(8,097.8 um2) and a lane of 87.264 um. The die follows in the next table.
+
+==========================================  ==========
+Item                                        Width (um)
+==========================================  ==========
+West margin, AHB port buffers               10.368
+Lanes 0 and 1, 87.264 each                  174.528
+Channel between lanes 0 and 1               11.664
+Top region                                  134.352
+Shift of the mirrored lanes onto tracks     0.024
+Lanes 2 and 3, 87.264 each                  174.528
+Channel between lanes 2 and 3               11.664
+East margin                                 0.864
+Die                                         517.992
+==========================================  ==========
+
+The die is 104.22 um high, from a south margin of 6.48 um, the lane height
+of 95.04 um and a north margin of 2.7 um. Its input pins are on its south edge. The reference memories
 stand against the south part of its west edge with their pins facing east,
 next to the difference stage. The staging memories stand against its east
 edge with their pins facing west, next to the packer and the link pins. The

@@ -87,6 +87,9 @@ puts $channel [format "%-34s %10.1f" "core at $lane_target_utilization% with tap
 puts $channel [format "%-34s %10.3f" [format "core width at height %.2f" $core_height] $core_width]
 puts $channel [format "%-34s %10.3f" "lane width on the grid" $width]
 puts $channel [format "%-34s %10.3f" "lane width in the settings" $lane_width]
+puts $channel [format "%-34s %10.1f" "routed area of the first full lane" $lane_routed_area]
+puts $channel [format "%-34s %10.1f" "utilization at the settings' width" \
+    [expr {100.0 * $lane_routed_area / ($core_height * ($lane_width - 2 * $lane_core_inset))}]]
 puts $channel [format "%-34s %10.1f" "growth after placement (points)" \
     [expr {100.0 * ($hold_area + $clock_area) / ($core_height * ($lane_width - 2 * $lane_core_inset))}]]
 close $channel

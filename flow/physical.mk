@@ -368,7 +368,7 @@ check-floorplan-demo: $(LANE_PLACE)/8_placed.def
 check-floorplan-lane: $(LANE_PLACE)/8_placed.def
 	$(call check_floorplan,cmp_lane,$<)
 
-check-floorplan-top: $(TOP_PLACE)/8_placed.def
+check-floorplan-top: $(TOP_PLACE)/8_placed.def $(LANE_FINAL)/cmp_lane.lef
 	$(call check_floorplan,kotare_cmp,$<)
 
 # ----------------------------------------------------------------------------

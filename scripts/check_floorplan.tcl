@@ -72,8 +72,9 @@ foreach vt {R L SL} {
 foreach lef $tech(macro_lefs) {
     read_lef $lef
 }
+# The top is placed on the lane views that the settings name.
 if {$design eq "kotare_cmp"} {
-    read_lef build/cmp_lane/place/cmp_lane.lef
+    read_lef $lane_views/cmp_lane.lef
 }
 if {[catch {read_def $def_file} message]} {
     fail "cannot read $def_file: $message"

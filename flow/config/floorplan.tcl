@@ -16,7 +16,9 @@ set grid_x                 0.432
 # Lane outline
 # ----------------------------------------------------------------------------
 
-set lane_width             88.992
+# The first routed lane (R007) took 4,376.8 um2 with its taps, and the width
+# is corrected once from it to the grid step nearest 54%.
+set lane_width             87.264
 set lane_height            95.040
 set lane_core_inset        0.540
 
@@ -38,6 +40,7 @@ set port_buffer_area            0.102
 set tap_area_share              0.004
 set placement_repair_share      0.04
 set lane_target_utilization     54.0
+set lane_routed_area            4376.8
 
 # ----------------------------------------------------------------------------
 # Lane macros
@@ -59,7 +62,7 @@ set lane_keepout_y         1.080
 # south to north, between the two offsets. The east range ends below the
 # staging memories, because M4 is blocked across them.
 set lane_pin_groups {
-    south  M5   12.000  88.000  {in_ready in_valid in_start in_keep* in_crossing* in_data*}
+    south  M5   12.000  86.000  {in_ready in_valid in_start in_keep* in_crossing* in_data*}
     east   M4    1.080  35.640  {cfg_idle_limit* cfg_flush stat_escapes* stat_bits* stat_objects*
                                  rst_n clk lane_ready lane_valid lane_close lane_pair* lane_data*}
     north  M5   10.000  82.000  {scan_in[0] scan_out[0] scan_in[1] scan_out[1] scan_en
