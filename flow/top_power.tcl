@@ -26,7 +26,7 @@ add_pdn_stripe -grid top -layer M5 -width $top_strap_width -spacing $top_strap_s
     -pitch $top_strap_pitch -offset $top_strap_offset
 add_pdn_stripe -grid top -layer M8 -width $top_mesh_width -spacing $top_mesh_spacing \
     -pitch $top_m8_pitch -offset $top_m8_offset
-add_pdn_stripe -grid top -layer M9 -width $top_mesh_width -spacing $top_mesh_spacing \
+add_pdn_stripe -grid top -layer M9 -width $top_m9_width -spacing $top_m9_spacing \
     -pitch $top_m9_pitch -offset $top_m9_offset
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
