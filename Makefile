@@ -153,7 +153,7 @@ build/signoff-early-kotare_cmp/report.json: $(TOP_EARLY_INPUT) FORCE
 # Targets
 # ----------------------------------------------------------------------------
 
-.PHONY: all tech synth synth-lane synth-top eq-lane count early early-lane early-top FORCE
+.PHONY: all tech synth synth-lane synth-top eq-lane count early early-lane early-top signoff FORCE
 
 all: tech synth count $(PHYSICAL_TARGETS)
 
@@ -174,5 +174,18 @@ early: early-lane early-top
 early-lane: build/signoff-early-cmp_lane/report.json
 
 early-top: build/signoff-early-kotare_cmp/report.json
+
+# Release run: every level to GDS and its hand-off views, the whole sign-off
+# of the lane and then of the top, one at a time for memory, and the
+# project's own checks. Every part runs, and the target fails if any did.
+SIGNOFF_PARTS := lane-signoff top-signoff check-scan-lane check-scan-top check-xprop signoff-checks
+
+signoff: all
+	@failed=""; \
+	for part in $(SIGNOFF_PARTS); do \
+	    $(MAKE) --no-print-directory -k $$part || failed="$$failed $$part"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every part passed"
 
 FORCE:

@@ -338,6 +338,15 @@ $(PICTURES)/%.png: build/%/place/8_placed.def scripts/layout_picture.tcl
 	    $(OPENROAD) scripts/layout_picture.tcl \
 	    > $(@D)/$*.log 2>&1 || { tail -n 20 $(@D)/$*.log; exit 1; }
 
+# The documents carry copies of the routed pictures, scaled for reading.
+DOC_IMAGE_WIDTH_cmp_lane   = 500
+DOC_IMAGE_WIDTH_kotare_cmp = 1200
+
+doc/images/%_routed.png: $(PICTURES)/%_routed.png
+	convert $< -resize $(DOC_IMAGE_WIDTH_$*)x $@
+
+doc-images: doc/images/cmp_lane_routed.png doc/images/kotare_cmp_routed.png
+
 # ----------------------------------------------------------------------------
 # Floorplan and scan check
 # ----------------------------------------------------------------------------
@@ -377,7 +386,7 @@ check-floorplan-top: $(TOP_PLACE)/8_placed.def $(LANE_FINAL)/cmp_lane.lef
 
 .PHONY: lane-size lane-place lane-timing lane-views lane-cts lane-route lane-final lane-gds \
         lane-final-views lane-signoff-timing lane-signoff lane-picture top-place top-timing place \
-        top-cts top-route top-final top-gds top-signoff-timing top-signoff top-picture \
+        top-cts top-route top-final top-gds top-signoff-timing top-signoff top-picture doc-images \
         pictures check-floorplan check-floorplan-lane check-floorplan-top check-floorplan-demo
 
 lane-size: $(LANE_PLACE)/reports/outline.rpt

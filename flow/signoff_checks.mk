@@ -51,6 +51,10 @@ CHECK_LISTED := 10
 # Stage margins
 # ----------------------------------------------------------------------------
 
+# Each stage's timing report is brought up to date with its database first.
+check-margins-lane: build/cmp_lane/place/reports/timing.rpt
+check-margins-top: build/kotare_cmp/place/reports/timing.rpt
+
 check-margins-%:
 	@CHECK_LEVEL=$(LEVEL_$*) CHECK_REPORT=$(call check_report,margins,$*) MARGIN_DIR=build/$(LEVEL_$*) \
 	    MARGIN_PLACE_PS=$(MARGIN_PLACE_PS) MARGIN_CTS_PS=$(MARGIN_CTS_PS) MARGIN_ROUTE_PS=$(MARGIN_ROUTE_PS) \
