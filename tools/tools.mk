@@ -19,14 +19,15 @@ EQ_THREADS    ?= 4
 # ----------------------------------------------------------------------------
 
 SYNTH    = gatesyn
-PNR      = laypnr -threads $(PNR_THREADS) -exit -no_splash
+PNR      = env PNR_HOOK=tools/pnr_hook.tcl laypnr -threads $(PNR_THREADS) -exit -no_splash
 SIM      = poppy sim --threads $(SIM_THREADS)
 EQ       = eqcheck
 OPENROAD = QT_QPA_PLATFORM=offscreen openroad -threads $(PNR_THREADS) -exit -no_splash
 
-# Versions go into the stage stamps, so a new tool reruns its stages.
+# Versions go into the stage stamps, so a new tool reruns its stages. The
+# layout stages also rerun when the timer settings of the hook change.
 SYNTH_VERSION := $(shell gatesyn --version 2>&1 | head -n 1)
-PNR_VERSION   := $(shell laypnr --version 2>&1 | head -n 1)
+PNR_VERSION   := $(shell laypnr --version 2>&1 | head -n 1) $(shell sha256sum tools/pnr_hook.tcl | cut -c1-16)
 EQ_VERSION    := $(shell eqcheck --version 2>&1 | head -n 1)
 
 # ----------------------------------------------------------------------------
