@@ -4,6 +4,12 @@
 # ============================================================================
 
 source build/tech/tech.tcl
+
+# Timer settings of the layout tool, kept with the tool's make include
+if {[info exists ::env(PNR_HOOK)]} {
+    source $::env(PNR_HOOK)
+}
+
 source flow/config/floorplan.tcl
 source flow/config/power.tcl
 source flow/config/place.tcl

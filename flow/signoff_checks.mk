@@ -109,8 +109,7 @@ check-utilization-%:
 
 # OpenRCX extraction of each routed level, with the kit's rules, as sign-off
 # extracts it. The stamp hashes the DEF, so a new layout is extracted again.
-RC_DIR     := $(CHECKS_DIR)/rc
-TECH_LEF    = $(shell sed -n 's/^set tech(tech_lef) *//p' $(TECH))
+RC_DIR      := $(CHECKS_DIR)/rc
 LAYER_TABLE := flow/tech/layer_rc.csv
 
 $(RC_DIR)/%.sha: FORCE
@@ -132,6 +131,13 @@ extract-top: $(RC_DIR)/kotare_cmp.spef
 # Layer RC fit
 # ----------------------------------------------------------------------------
 
+# The table is fitted on the wire that the estimate of the global routes
+# prices on each layer, which is what it is applied to: the global-route
+# database is estimated once a signal layer, with unit values on that layer
+# alone, and each net's totals are fitted to its extracted ones. The detailed
+# routes have other layers, more vias and other pin stubs, so a fit on them
+# leaves the estimate biased.
+#
 # The lane fits the layers that it routes, M2 to M5, and the top then fits
 # M6 and M7 with those held. Each fit takes the nets of 10 um or more,
 # because the lane has only about 240 nets over 50 um, too few to settle M2,
@@ -141,14 +147,27 @@ extract-top: $(RC_DIR)/kotare_cmp.spef
 FIT_TABLE         ?= $(LAYER_TABLE)
 FIT_MIN_LENGTH_UM := 10
 FIT_LAYERS_top    := M6 M7
+ESTIMATE_DIR      := $(RC_DIR)/estimate
 
-fit_layers = python3 scripts/fit_layer_rc.py --design $(LEVEL_$(1)) --def $(call final_file,$(1),def) \
-             --spef $(RC_DIR)/$(LEVEL_$(1)).spef --tech-lef $(TECH_LEF) --table $(2) \
+# $(call layer_estimates,LEVEL,TABLE) splits the level's global-route
+# estimate by layer, with the cuts and other layers from TABLE.
+layer_estimates = LAYER_LEVEL=$(LEVEL_$(1)) LAYER_DB=$(call stage_db,$(1),route/2_global.odb) \
+                  LAYER_SDC=constraints/$(LEVEL_$(1)).func.sdc LAYER_PARTITION_LIB=$(call partition_lib,$(1),SS) \
+                  LAYER_TABLE=$(2) LAYER_OUT=$(ESTIMATE_DIR)/$(LEVEL_$(1)) \
+                  $(PNR) scripts/estimate_layers.tcl > $(ESTIMATE_DIR)/$(LEVEL_$(1)).log 2>&1 \
+                  || { tail -n 20 $(ESTIMATE_DIR)/$(LEVEL_$(1)).log; exit 1; }
+
+fit_layers = python3 scripts/fit_layer_rc.py --design $(LEVEL_$(1)) --estimates $(ESTIMATE_DIR)/$(LEVEL_$(1)) \
+             --spef $(RC_DIR)/$(LEVEL_$(1)).spef --table $(2) \
              --min-length $(FIT_MIN_LENGTH_UM) $(if $(FIT_LAYERS_$(1)),--layers $(FIT_LAYERS_$(1))) \
              --out $(FIT_TABLE) --report $(RC_DIR)/fit_$(LEVEL_$(1)).rpt
 
 fit-layer-rc: $(RC_DIR)/cmp_lane.spef $(RC_DIR)/kotare_cmp.spef
+	@rm -rf $(ESTIMATE_DIR)
+	@mkdir -p $(ESTIMATE_DIR)
+	@$(call layer_estimates,lane,$(LAYER_TABLE))
 	$(call fit_layers,lane,$(LAYER_TABLE))
+	@$(call layer_estimates,top,$(FIT_TABLE))
 	$(call fit_layers,top,$(FIT_TABLE))
 
 # ----------------------------------------------------------------------------

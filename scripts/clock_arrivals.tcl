@@ -5,6 +5,11 @@
 
 source build/tech/tech.tcl
 
+# Timer settings of the layout tool, kept with the tool's make include
+if {[info exists ::env(PNR_HOOK)]} {
+    source $::env(PNR_HOOK)
+}
+
 foreach variable {ARRIVAL_LEVEL ARRIVAL_CORNER ARRIVAL_DB ARRIVAL_SPEF ARRIVAL_SDC ARRIVAL_OUT} {
     if {![info exists ::env($variable)] || $::env($variable) eq ""} {
         puts stderr "clock_arrivals: $variable is not set"

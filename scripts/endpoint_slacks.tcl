@@ -4,6 +4,12 @@
 # ============================================================================
 
 source build/tech/tech.tcl
+
+# Timer settings of the layout tool, kept with the tool's make include
+if {[info exists ::env(PNR_HOOK)]} {
+    source $::env(PNR_HOOK)
+}
+
 source [file join [file dirname [info script]] check_common.tcl]
 
 foreach variable {SLACK_LEVEL SLACK_DB SLACK_SDC SLACK_RC SLACK_OUT} {

@@ -11,7 +11,6 @@ import sys
 from pathlib import Path
 
 ROUTING = re.compile(r"^M(\d+)$")
-CUT = re.compile(r"^V(\d+)$")
 
 
 def fail(message):
@@ -56,115 +55,32 @@ def table_values(rows):
 
 
 # ----------------------------------------------------------------------------
-# Vias
+# Estimated wire
 # ----------------------------------------------------------------------------
 
-def lef_vias(path):
-    vias = {}
-    name = None
-    layers = []
-    for line in path.read_text().splitlines():
-        words = line.split()
-        if len(words) >= 2 and words[0] == "VIA" and name is None:
-            name = words[1]
-            layers = []
-        elif name and len(words) >= 2 and words[0] == "LAYER":
-            layers.append(words[1].rstrip(";"))
-        elif name and len(words) >= 2 and words[0] == "END" and words[1] == name:
-            vias[name] = layers
-            name = None
-    return vias
-
-
-def def_vias(text):
-    section = re.search(r"^VIAS \d+ ;(.*?)^END VIAS", text, re.MULTILINE | re.DOTALL)
-    vias = {}
-    if not section:
-        return vias
-    for statement in section.group(1).split(";"):
-        words = statement.split()
-        if len(words) < 2 or words[0] != "-":
-            continue
-        layers = []
-        for index, word in enumerate(words):
-            if word == "LAYERS":
-                layers.extend(words[index + 1:index + 4])
-            elif word == "RECT" and index + 1 < len(words):
-                layers.append(words[index + 1])
-        vias[words[1]] = layers
-    return vias
-
-
-def via_cut(layers):
-    cuts = [layer for layer in layers if CUT.match(layer)]
-    if len(set(cuts)) != 1:
-        return None
-    return cuts[0]
-
-
-# ----------------------------------------------------------------------------
-# Routed wires
-# ----------------------------------------------------------------------------
-
-def routed_nets(text, vias):
-    section = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.MULTILINE | re.DOTALL)
-    if not section:
-        fail("the DEF has no NETS section")
+# scripts/estimate_layers.tcl writes one SPEF a signal layer, estimated with
+# 1 kohm and 1 fF a micron on that layer alone, and rest.spef with the other
+# rows of the table at their values. A net's capacitance in fF and its
+# resistance in kohm in a layer's file are then the microns that the estimate
+# prices on that layer.
+def estimated_wire(folder, layers):
+    per_layer = {}
+    for layer in layers:
+        path = folder / f"{layer}.spef"
+        if not path.is_file():
+            fail(f"cannot read {path}")
+        per_layer[layer] = spef_nets(path)
+    rest_path = folder / "rest.spef"
+    if not rest_path.is_file():
+        fail(f"cannot read {rest_path}")
+    rest = spef_nets(rest_path)
     nets = {}
-    for statement in section.group(1).split(";"):
-        words = statement.replace("(", " ( ").replace(")", " ) ").split()
-        if len(words) < 2 or words[0] != "-":
-            continue
-        name = words[1].replace("\\", "")
-        lengths = {}
-        cuts = {}
-        layer = None
-        point = None
-        index = 2
-        while index < len(words):
-            word = words[index]
-            if word in ("ROUTED", "NEW", "FIXED", "COVER"):
-                layer = words[index + 1]
-                point = None
-                index += 2
-                continue
-            if word == "(" and layer:
-                close = words.index(")", index)
-                coordinates = words[index + 1:close]
-                x, y = coordinates[0], coordinates[1]
-                if point is None:
-                    point = (int(x), int(y))
-                else:
-                    new = (point[0] if x == "*" else int(x), point[1] if y == "*" else int(y))
-                    step = abs(new[0] - point[0]) + abs(new[1] - point[1])
-                    lengths[layer] = lengths.get(layer, 0) + step
-                    point = new
-                index = close + 1
-                continue
-            if word == "RECT":
-                index = words.index(")", index) + 1
-                continue
-            if word == "VIRTUAL":
-                point = None
-                index += 1
-                continue
-            if word in ("MASK", "STYLE", "TAPERRULE", "SHAPE"):
-                index += 2
-                continue
-            if word == "+":
-                layer = None if words[index + 1] not in ("ROUTED", "FIXED", "COVER") else layer
-                index += 1
-                continue
-            if layer and word in vias:
-                cut = via_cut(vias[word])
-                if cut is None:
-                    fail(f"via {word} of net {name} has no single cut layer")
-                cuts[cut] = cuts.get(cut, 0) + 1
-                others = [other for other in vias[word] if ROUTING.match(other) and other != layer]
-                if others:
-                    layer = others[0]
-            index += 1
-        nets[name] = (lengths, cuts)
+    for name, (capacitance, ohms) in rest.items():
+        if not all(name in per_layer[layer] for layer in layers):
+            fail(f"net {name} is missing from some layer files in {folder}")
+        cap_microns = {layer: per_layer[layer][name][0] for layer in layers}
+        res_microns = {layer: per_layer[layer][name][1] / 1000.0 for layer in layers}
+        nets[name] = (cap_microns, res_microns, capacitance, ohms / 1000.0)
     return nets
 
 
@@ -271,89 +187,76 @@ def errors(samples, per_layer, offsets=None):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--design", required=True)
-    parser.add_argument("--def", dest="def_file", required=True, type=Path)
-    parser.add_argument("--spef", required=True, type=Path)
-    parser.add_argument("--tech-lef", required=True, type=Path)
+    parser.add_argument("--estimates", required=True, type=Path,
+                        help="folder of scripts/estimate_layers.tcl for the global-route database")
+    parser.add_argument("--spef", required=True, type=Path, help="OpenRCX extraction of the routed level")
     parser.add_argument("--table", required=True, type=Path, help="table the flow uses now")
     parser.add_argument("--out", required=True, type=Path, help="fitted table")
     parser.add_argument("--report", required=True, type=Path)
-    parser.add_argument("--min-length", type=float, default=50.0, help="um of wire a net needs to count")
+    parser.add_argument("--min-length", type=float, default=50.0, help="um of estimated wire a net needs to count")
     parser.add_argument("--min-share", type=float, default=0.02,
                         help="share of the counted wire a layer needs to be fitted")
     parser.add_argument("--layers", nargs="+", help="routing layers to fit; by default all that carry enough wire")
     options = parser.parse_args()
 
-    for path in (options.def_file, options.spef, options.tech_lef, options.table):
+    for path in (options.spef, options.table):
         if not path.is_file():
             fail(f"cannot read {path}")
+    if not options.estimates.is_dir():
+        fail(f"cannot read {options.estimates}")
 
     rows = read_table(options.table)
     resistance, capacitance = table_values(rows)
+    signal_layers = sorted((path.stem for path in options.estimates.glob("M*.spef") if ROUTING.match(path.stem)),
+                           key=lambda layer: int(layer[1:]))
+    if not signal_layers:
+        fail(f"{options.estimates} holds no layer estimates")
+    for layer in signal_layers:
+        if layer not in resistance or layer not in capacitance:
+            fail(f"{options.table} has no resistance and capacitance for {layer}")
 
-    text = options.def_file.read_text()
-    units = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.MULTILINE)
-    if not units:
-        fail(f"{options.def_file} gives no distance units")
-    per_micron = float(units.group(1))
-    vias = lef_vias(options.tech_lef)
-    vias.update(def_vias(text))
-    wires = routed_nets(text, vias)
+    estimated = estimated_wire(options.estimates, signal_layers)
     extracted = spef_nets(options.spef)
 
     # Nets of the population
     chosen = []
     unmatched = 0
-    for name, (lengths, cuts) in sorted(wires.items()):
-        microns = {layer: dbu / per_micron for layer, dbu in lengths.items() if dbu > 0}
-        if sum(microns.values()) < options.min_length:
+    for name, (cap_microns, res_microns, rest_cap, rest_res) in sorted(estimated.items()):
+        if sum(cap_microns.values()) < options.min_length:
             continue
         if name not in extracted:
             unmatched += 1
             continue
-        chosen.append((name, microns, cuts, *extracted[name]))
+        total, ohms = extracted[name]
+        if total <= 0 or ohms <= 0:
+            fail(f"net {name} has no extracted capacitance or resistance")
+        chosen.append((name, cap_microns, res_microns, rest_cap, rest_res, total, ohms / 1000.0))
     if unmatched:
-        fail(f"{unmatched} routed nets over {options.min_length:g} um are missing from {options.spef}")
+        fail(f"{unmatched} estimated nets over {options.min_length:g} um are missing from {options.spef}")
     if len(chosen) < 20:
         fail(f"only {len(chosen)} nets over {options.min_length:g} um, too few to fit")
 
-    total_length = {}
-    for _, microns, _, _, _ in chosen:
-        for layer, length in microns.items():
-            total_length[layer] = total_length.get(layer, 0.0) + length
+    total_length = {layer: sum(item[1][layer] for item in chosen) for layer in signal_layers}
     counted = sum(total_length.values())
-    fitted_layers = sorted((layer for layer, length in total_length.items()
-                            if length >= options.min_share * counted and ROUTING.match(layer)
-                            and (not options.layers or layer in options.layers)),
-                           key=lambda layer: int(layer[1:]))
+    fitted_layers = [layer for layer in signal_layers
+                     if total_length[layer] >= options.min_share * counted
+                     and (not options.layers or layer in options.layers)]
     if options.layers and sorted(options.layers) != sorted(fitted_layers):
         fail(f"{' '.join(sorted(set(options.layers) - set(fitted_layers)))} carry too little wire to fit")
-    for layer in fitted_layers:
-        if layer not in resistance or layer not in capacitance:
-            fail(f"{options.table} has no resistance and capacitance for {layer}")
-    missing = [layer for layer in total_length if layer not in fitted_layers]
-    for layer in missing:
-        if layer not in capacitance:
-            fail(f"{layer} carries wire and has no capacitance in {options.table}")
 
-    # Capacitance, and resistance with the vias at their table values. Only
-    # nets with wire on a fitted layer take part.
-    taking = [item for item in chosen if any(layer in item[1] for layer in fitted_layers)]
+    # Capacitance and resistance, with the held layers, vias and other rows
+    # at their table values. Only nets with wire on a fitted layer take part.
     cap_samples = []
     res_samples = []
-    for _, microns, cuts, total, ohms in taking:
-        fitted = {layer: microns.get(layer, 0.0) for layer in fitted_layers}
-        fixed_cap = sum(capacitance[layer] * length for layer, length in microns.items()
-                        if layer not in fitted_layers)
-        fixed_res = sum(resistance[layer] * length for layer, length in microns.items()
-                        if layer not in fitted_layers)
-        for cut, number in cuts.items():
-            if cut not in resistance:
-                fail(f"{options.table} has no resistance for {cut}")
-            fixed_res += resistance[cut] * number
-        if total <= 0 or ohms <= 0:
-            fail("a net has no extracted capacitance or resistance")
-        cap_samples.append((fitted, fixed_cap, total))
-        res_samples.append((fitted, fixed_res, ohms / 1000.0))
+    for _, cap_microns, res_microns, rest_cap, rest_res, total, kohms in chosen:
+        if not any(cap_microns[layer] > 0 for layer in fitted_layers):
+            continue
+        fixed_cap = rest_cap + sum(capacitance[layer] * cap_microns[layer]
+                                   for layer in signal_layers if layer not in fitted_layers)
+        fixed_res = rest_res + sum(resistance[layer] * res_microns[layer]
+                                   for layer in signal_layers if layer not in fitted_layers)
+        cap_samples.append(({layer: cap_microns[layer] for layer in fitted_layers}, fixed_cap, total))
+        res_samples.append(({layer: res_microns[layer] for layer in fitted_layers}, fixed_res, kohms))
     new_capacitance = fit(cap_samples, fitted_layers)
     new_resistance = fit(res_samples, fitted_layers)
 
@@ -362,17 +265,16 @@ def main():
             fail(f"the fit gives {layer} a value of zero or less")
 
     # Errors before and after, over the whole net
-    whole_cap = [({layer: microns.get(layer, 0.0) for layer in microns}, total)
-                 for _, microns, _, total, _ in chosen]
-    via_res = [sum(resistance[cut] * number for cut, number in cuts.items()) for _, _, cuts, _, _ in chosen]
-    whole_res = [({layer: microns.get(layer, 0.0) for layer in microns}, ohms / 1000.0)
-                 for _, microns, _, _, ohms in chosen]
+    whole_cap = [(item[1], item[5]) for item in chosen]
+    whole_res = [(item[2], item[6]) for item in chosen]
+    rest_cap = [item[3] for item in chosen]
+    rest_res = [item[4] for item in chosen]
     after_capacitance = dict(capacitance, **new_capacitance)
     after_resistance = dict(resistance, **new_resistance)
-    cap_before = errors(whole_cap, capacitance)
-    cap_after = errors(whole_cap, after_capacitance)
-    res_before = errors(whole_res, resistance, via_res)
-    res_after = errors(whole_res, after_resistance, via_res)
+    cap_before = errors(whole_cap, capacitance, rest_cap)
+    cap_after = errors(whole_cap, after_capacitance, rest_cap)
+    res_before = errors(whole_res, resistance, rest_res)
+    res_after = errors(whole_res, after_resistance, rest_res)
 
     # Table
     source = f"OpenRCX fit on {options.design}"
@@ -390,11 +292,12 @@ def main():
         f"# {options.out.name}",
         "# Layer RC before extraction, per um",
         rule,
-        "# Generated by scripts/fit_layer_rc.py. A row whose source is an OpenRCX",
-        "# fit is fitted to the extraction of that routed level, over its nets of",
-        f"# {options.min_length:g} um or more. Other rows keep the seed of flow/tech/make_tech.tcl",
-        "# -seed_rc. Resistance is in kohm/um (kohm a cut for vias) and capacitance",
-        "# in fF/um.",
+        "# Generated by scripts/fit_layer_rc.py from the global-route estimate and",
+        "# the OpenRCX extraction of each routed level. A row whose source is an",
+        "# OpenRCX fit is fitted net by net, on the wire that the estimate prices",
+        f"# on each layer, over nets of {options.min_length:g} um or more. Other rows keep the",
+        "# seed of flow/tech/make_tech.tcl -seed_rc. Resistance is in kohm/um",
+        "# (kohm a cut for vias) and capacitance in fF/um.",
         f"{'layer':<6}, {'kind':<8}, {'resistance':<12}, {'capacitance':<12}, source",
     ]
     for row in out_rows:
@@ -407,15 +310,15 @@ def main():
     report = [
         f"# Generated by scripts/fit_layer_rc.py.",
         f"design       {options.design}",
-        f"routed DEF   {options.def_file}",
+        f"estimates    {options.estimates}",
         f"extraction   {options.spef}",
         f"table in     {options.table}",
         f"table out    {options.out}",
-        f"nets         {len(chosen)} of {len(wires)} routed nets, {options.min_length:g} um or more",
+        f"nets         {len(chosen)} of {len(estimated)} estimated nets, {options.min_length:g} um or more",
         "",
         f"{'Layer':<6} {'Wire um':>10} {'R before':>12} {'R after':>12} {'C before':>12} {'C after':>12}",
     ]
-    for layer in sorted(total_length, key=lambda name: int(name[1:])):
+    for layer in signal_layers:
         if layer in fitted_layers:
             report.append(f"{layer:<6} {total_length[layer]:>10.1f} {resistance[layer]:>12.5E} "
                           f"{new_resistance[layer]:>12.5E} {capacitance[layer]:>12.5E} "
@@ -425,7 +328,7 @@ def main():
                           f"{capacitance[layer]:>12.5E} {'kept':>12}")
     report += [
         "",
-        "Net totals against extraction (estimate / extracted - 1)",
+        "Net totals of the estimate against extraction (estimate / extracted - 1)",
         f"{'Value':<14} {'Mean':>8} {'RMS':>8} {'Worst':>8}",
     ]
     for label, values in (("C before", cap_before), ("C after", cap_after),

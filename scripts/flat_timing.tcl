@@ -5,6 +5,11 @@
 
 source build/tech/tech.tcl
 
+# Timer settings of the layout tool, kept with the tool's make include
+if {[info exists ::env(PNR_HOOK)]} {
+    source $::env(PNR_HOOK)
+}
+
 foreach variable {FLAT_TOP FLAT_NETLISTS FLAT_MODE FLAT_CORNER FLAT_SDC FLAT_SPEFS FLAT_OUT} {
     if {![info exists ::env($variable)] || $::env($variable) eq ""} {
         puts stderr "flat_timing: $variable is not set"

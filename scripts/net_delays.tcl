@@ -4,6 +4,12 @@
 # ============================================================================
 
 source build/tech/tech.tcl
+
+# Timer settings of the layout tool, kept with the tool's make include
+if {[info exists ::env(PNR_HOOK)]} {
+    source $::env(PNR_HOOK)
+}
+
 source [file join [file dirname [info script]] check_common.tcl]
 
 foreach variable {DELAY_LEVEL DELAY_DB DELAY_SDC DELAY_OUT} {
