@@ -50,7 +50,8 @@ otherwise.
 ========
 
 M8 and M9 carry the block's power mesh. The aggregator's grid connects to
-its M9 straps. Static IR drop is held to 2.0% of the supply in the top and
+its M9 straps, which are 1.6 um wide and run north to south in VSS and VDD
+pairs at an 8.64 um pitch. Static IR drop is held to 2.0% of the supply in the top and
 1.0% inside each lane, which leaves the aggregator its share of the 3% rail
 budget.
 

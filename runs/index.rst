@@ -32,4 +32,17 @@ R005   44d1f77  kotare_cmp  sign-off      +83.7 ps     0         +9.1 ps   0    
 R006   6d63a85  both        own checks    n/a          n/a       n/a       n/a       n/a    layer RC fitted to OpenRCX
 R007   6d63a85  cmp_lane    sign-off      +71.9 ps     0         +7.8 ps   0         0      SIGNOFF PASS, 53.0%
 R008   6d63a85  kotare_cmp  sign-off      +91.8 ps     0         +11.4 ps  0         71     IR drop 5.8%, ir and drc fail
+R009   0d8024d  kotare_cmp  IR and DRC    n/a          n/a       n/a       0         0      IR drop 0.77%, new mesh
+R010   0d8024d  cmp_lane    sign-off      +61.7 ps     0         +7.9 ps   0         0      SIGNOFF PASS, 54.2%
+R010   0d8024d  kotare_cmp  sign-off      +78.1 ps     0         +10.7 ps  0         0      SIGNOFF PASS, 53,985 um2 die
+R011   4e1b147  cmp_lane    sign-off      +39.6 ps     0         +8.6 ps   0         0      SIGNOFF PASS, 53.8%, recorded
+R011   4e1b147  kotare_cmp  sign-off      +88.7 ps     0         +12.2 ps  0         0      SIGNOFF PASS, recorded
 =====  =======  ==========  ============  ===========  ========  ========  ========  =====  ==============================
+
+2. RTL Freeze
+=============
+
+The RTL is frozen at commit ``4e1b147`` (R011). The outline that 54% lane
+utilization gives is a lane of 87.264 by 95.04 um and a die of 517.992 by
+104.22 um, 53,985 um2, derived in the design specification, section 8.
+Later RTL changes need a reason from a report, a review or a failing test.
