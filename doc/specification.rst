@@ -330,7 +330,7 @@ the register block at its west side.
 8.4 Layers and power
 --------------------
 
-Lanes route on M1 to M5 with their power straps on M5, 0.216 um wide at a
+Lanes route on M1 to M5 with their power straps on M5, 0.312 um wide at a
 4.32 um pitch. The top routes on M1 to M7 and crosses the lanes on M6. M8
 and M9 carry the top's power mesh, which reaches each lane's M5 straps and
 the top region's own grid through via stacks. The lane abstract obstructs M1
@@ -340,6 +340,6 @@ The M8 straps are 0.48 um wide and come in VSS and VDD pairs at an 8.64 um
 pitch, and the M9 straps are 1.6 um wide at the same pitch. One M8 pair
 straddles the lanes' middle row at 54.0 um. Sign-off takes a lane's current
 at that row, so both rails have a via stack within 0.12 um of it. A stack
-over a lane has three columns and six rows of cuts, and keeps its M6 and M7
+over a lane has four columns and six rows of cuts, and keeps its M6 and M7
 pads under the 0.64 um width limit of M6. Over the top region the stacks
 keep four rows, because M6 carries the buses across the banks there.
