@@ -67,8 +67,11 @@ report of each release.
 6. Hand-off Views
 =================
 
-A release holds, for the top and for the lane partition, the GDS, the LEF
-abstract, Liberty views at the SS, TT and FF corners, the final netlist, the
-SPEF of each corner, and the SDC of each mode. ``make`` builds the GDS, LEF,
-Liberty views and netlists from a clean checkout, the SPEF comes from the
-sign-off run's extraction, and the SDC files are those in ``constraints/``.
+A release holds, for the top and for the lane partition, the GDS, the final
+netlist, the extracted SPEF and the SDC of each mode, and for the lane also
+the LEF abstract and Liberty views at the SS, TT and FF corners. ``make
+handoff`` builds them from a clean checkout into ``build/handoff/LEVEL``.
+ASAP7 has one set of RC rules, so one SPEF serves every corner. The SDC
+files are those of ``constraints/``, read on the final layout and written
+out again, so that each port budget names the register clock pin that it
+counts from and no longer needs the sign-off helper that the sources call.

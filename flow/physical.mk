@@ -310,6 +310,33 @@ top-signoff: $(TOP_FINAL)/kotare_cmp.def $(TOP_FINAL)/kotare_cmp.gds
 	$(SIGNOFF) run signoff/kotare_cmp.toml -j $(SIGNOFF_JOBS) --out build/signoff-top
 
 # ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# A release folder for each level: GDS, netlist, extraction and each mode's
+# constraints, with the lane's abstract and timing views. ASAP7 has one set
+# of RC rules, so one SPEF serves every corner.
+HANDOFF := build/handoff
+
+handoff_files_cmp_lane   = $(addprefix $(LANE_FINAL)/,cmp_lane.gds cmp_lane.v cmp_lane.spef) $(LANE_FINAL_VIEWS)
+handoff_files_kotare_cmp = $(addprefix $(TOP_FINAL)/,kotare_cmp.gds kotare_cmp.v kotare_cmp.spef)
+
+handoff-cmp_lane: lane-final
+handoff-kotare_cmp: top-final
+
+handoff-%:
+	@rm -rf $(HANDOFF)/$*
+	@mkdir -p $(HANDOFF)/$*/logs
+	cp $(handoff_files_$*) $(HANDOFF)/$*/
+	@$(foreach mode,func shift,echo "handoff: $* $(mode) constraints"; \
+	    DESIGN=$* SDC=constraints/$*.func.sdc MODE=$(mode) HANDOFF_SDC=$(HANDOFF)/$*/$*.$(mode).sdc \
+	    $(PNR) flow/handoff_sdc.tcl > $(HANDOFF)/$*/logs/sdc_$(mode).log 2>&1 \
+	    || { tail -n 20 $(HANDOFF)/$*/logs/sdc_$(mode).log; exit 1; };)
+	@ls $(HANDOFF)/$*
+
+handoff: handoff-cmp_lane handoff-kotare_cmp
+
+# ----------------------------------------------------------------------------
 # Pictures
 # ----------------------------------------------------------------------------
 
@@ -386,7 +413,7 @@ check-floorplan-top: $(TOP_PLACE)/8_placed.def $(LANE_FINAL)/cmp_lane.lef
 
 .PHONY: lane-size lane-place lane-timing lane-views lane-cts lane-route lane-final lane-gds \
         lane-final-views lane-signoff-timing lane-signoff lane-picture top-place top-timing place \
-        top-cts top-route top-final top-gds top-signoff-timing top-signoff top-picture doc-images \
+        top-cts top-route top-final top-gds top-signoff-timing top-signoff top-picture doc-images handoff \
         pictures check-floorplan check-floorplan-lane check-floorplan-top check-floorplan-demo
 
 lane-size: $(LANE_PLACE)/reports/outline.rpt

@@ -1,0 +1,20 @@
+# ============================================================================
+# handoff_sdc.tcl
+# One mode's constraints resolved on the final layout
+# ============================================================================
+
+source flow/common.tcl
+
+set final_dir build/$design/final
+set mode      $::env(MODE)
+
+# The port budgets count from the tree's mean arrival, which only a built
+# tree gives, so the constraints are read on the final database and written
+# out with every reference resolved.
+read_liberty_corner SS
+read_db $final_dir/$design.odb
+set ::clock_tree_built 1
+read_sdc constraints/$design.$mode.sdc
+read_spef $final_dir/$design.spef
+write_sdc -no_timestamp $::env(HANDOFF_SDC)
+puts "handoff_sdc: $design $mode written to $::env(HANDOFF_SDC)"
