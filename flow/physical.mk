@@ -293,8 +293,10 @@ lane-signoff-timing: $(LANE_FINAL)/cmp_lane.def $(LANE_FINAL)/cmp_lane.gds
 	$(SIGNOFF) run signoff/cmp_lane.toml -j $(SIGNOFF_JOBS) --only slack,electrical,clocks \
 	    --out build/signoff-lane-timing
 
+# The whole runs go to sign-off's own folder, where the top's check of the
+# levels below it looks for the lane's verdict.
 lane-signoff: $(LANE_FINAL)/cmp_lane.def $(LANE_FINAL)/cmp_lane.gds
-	$(SIGNOFF) run signoff/cmp_lane.toml -j $(SIGNOFF_JOBS) --out build/signoff-lane
+	$(SIGNOFF) run signoff/cmp_lane.toml -j $(SIGNOFF_JOBS)
 
 # ----------------------------------------------------------------------------
 # Top sign-off
@@ -307,7 +309,7 @@ top-signoff-timing: $(TOP_FINAL)/kotare_cmp.def $(TOP_FINAL)/kotare_cmp.gds
 	    --out build/signoff-top-timing
 
 top-signoff: $(TOP_FINAL)/kotare_cmp.def $(TOP_FINAL)/kotare_cmp.gds
-	$(SIGNOFF) run signoff/kotare_cmp.toml -j $(SIGNOFF_JOBS) --out build/signoff-top
+	$(SIGNOFF) run signoff/kotare_cmp.toml -j $(SIGNOFF_JOBS)
 
 # ----------------------------------------------------------------------------
 # Hand-off views

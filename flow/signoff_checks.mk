@@ -207,8 +207,8 @@ check-rc-%:
 # The whole sign-off run is looked for first, then the timing run, and the
 # check takes the first of them that signed off the DEF in the build.
 CORR_DIR := $(CHECKS_DIR)/correlation
-SIGNOFF_RUNS_cmp_lane   ?= build/signoff/cmp_lane build/signoff-lane build/signoff-lane-timing
-SIGNOFF_RUNS_kotare_cmp ?= build/signoff/kotare_cmp build/signoff-top build/signoff-top-timing
+SIGNOFF_RUNS_cmp_lane   ?= build/signoff/cmp_lane build/signoff-lane-timing
+SIGNOFF_RUNS_kotare_cmp ?= build/signoff/kotare_cmp build/signoff-top-timing
 
 endpoint_slacks = SLACK_LEVEL=$(LEVEL_$(1)) SLACK_SDC=constraints/$(LEVEL_$(1)).func.sdc \
                   SLACK_DB=$(call stage_db,$(1),route/2_global.odb) SLACK_RC=$(RC_TABLE_$(LEVEL_$(1))) \
