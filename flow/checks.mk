@@ -5,12 +5,13 @@
 
 CHECKS_DIR := build/checks
 
-# The placed netlists by default. The same targets run on the routed ones
-# with LANE_SCAN_NETLIST=build/cmp_lane/final/cmp_lane.v and
-# TOP_SCAN_NETLIST=build/kotare_cmp/final/kotare_cmp.v. The top check reads
+# The final netlists by default, with the clock tree and the hold buffers on
+# the shift paths. The same targets run on the placed ones with
+# LANE_SCAN_NETLIST=build/cmp_lane/place/8_placed.v and
+# TOP_SCAN_NETLIST=build/kotare_cmp/place/8_placed.v. The top check reads
 # the lane netlist with its own.
-LANE_SCAN_NETLIST ?= build/cmp_lane/place/8_placed.v
-TOP_SCAN_NETLIST  ?= build/kotare_cmp/place/8_placed.v
+LANE_SCAN_NETLIST ?= build/cmp_lane/final/cmp_lane.v
+TOP_SCAN_NETLIST  ?= build/kotare_cmp/final/kotare_cmp.v
 
 LANE_MACRO_MODELS := models/fakeregfile_128x64.sv models/fakeregfile_64x64.sv
 TOP_MACRO_MODELS  := $(LANE_MACRO_MODELS) models/fakeram_256x64.sv
