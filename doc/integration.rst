@@ -51,9 +51,9 @@ otherwise.
 
 M8 and M9 carry the block's power mesh. The aggregator's grid connects to
 its M9 straps, which are 1.6 um wide and run north to south in VSS and VDD
-pairs at an 8.64 um pitch. Static IR drop is held to 2.0% of the supply in the top and
-1.0% inside each lane, which leaves the aggregator its share of the 3% rail
-budget.
+pairs at an 8.64 um pitch. Static IR drop is held to 2.0% of the supply in
+the top and 1.0% inside each lane, which together make up the 3% rail
+budget, with the M9 straps taken as ideal supplies.
 
 5. Scan
 =======
@@ -61,8 +61,8 @@ budget.
 The block has 20 scan chains, all with ``scan_en`` as the shift enable.
 Chains 0 to 15 run through the lanes, chains 16 to 18 are on ``clk`` and
 chain 19 is on ``hclk``. ASAP7 scan flip-flops have only an inverting
-output, so a chain may invert. The chain lengths are listed in the scan
-report of each release.
+output, so a chain may invert. The chain lengths are listed in the report
+of the scan check (``build/checks/scan-top/chains.rpt``).
 
 6. Hand-off Views
 =================
@@ -74,4 +74,5 @@ handoff`` builds them from a clean checkout into ``build/handoff/LEVEL``.
 ASAP7 has one set of RC rules, so one SPEF serves every corner. The SDC
 files are those of ``constraints/``, read on the final layout and written
 out again, so that each port budget names the register clock pin that it
-counts from and no longer needs the sign-off helper that the sources call.
+counts from and no longer calls the procedures of the sign-off command that
+the sources use.

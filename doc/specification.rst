@@ -289,9 +289,11 @@ Core at 54%, with 0.4% for taps                    8,226.6
 At the core height of 93.96 um this gave a core 87.55 um wide and a lane
 88.992 um wide on the 0.432 um grid. That lane routed at 53.0% with
 4,376.8 um2 of cells and taps (R007), because hold repair added fewer cells
-than the estimate. The outline was then corrected once, at RTL freeze, to
-the grid step nearest 54% for that area: a core of 86.184 by 93.96 um
-(8,097.8 um2) and a lane of 87.264 um. The die follows in the next table.
+than the estimate. The outline was then corrected once, ahead of RTL
+freeze (R009), to the grid step nearest 54% for that area. That gives a
+core of 86.184 by 93.96 um (8,097.8 um2) and a lane 87.264 um wide, which
+routed at 53.8% at freeze (R011). The die is made up as the next table
+shows.
 
 ==========================================  ==========
 Item                                        Width (um)
@@ -318,8 +320,9 @@ engines sit between them.
 --------------
 
 The top region is 134.352 um wide and spans the strip's height. Its width
-comes from the top's cell area at 60% plus the banks: 4,370 / 0.60 + 6,583
-= 13,866 um2. The top's cells are held inside the region during global
+comes from the area of the top's placed cells without port buffers
+(4,370 um2 in R002), taken at 60%, plus the 6,583 um2 that the banks and
+their keep-outs block, so 4,370 / 0.60 + 6,583 = 13,866 um2. The top's cells are held inside the region during global
 placement, and the channels and margins hold only port buffers and link
 repeaters. The banks stand in four columns of
 two, with each column's pins facing a logic channel. The page merger and the

@@ -57,21 +57,26 @@ and from the lane's whole sign-off run, both on that build.
    PASS  ir    drop/VSS: 0.76286 % (at most 2), 5.34 mV at bank_array[7].u_bank.u_macro (308.6, 69.744)
    PASS  drc   3 of 3 items; the deck ran on 115 of the die's 572 windows
 
-The figures before and after are given in the following table.
+The figures before and after are given in the following table. The R009
+column comes from the partial run above, and the whole run on the same
+layout (R010) is given beside it. Setup slack is the flow's own report of
+the final stage, not sign-off's.
 
-=================================  ==============  ==============
-Figure                             R008            R009
-=================================  ==============  ==============
-Top IR drop, VDD                   5.82%           0.77%
-Top IR drop, VSS                   2.99%           0.76%
-Worst drop location                lane middle     bank 7
-M6.W.2 markers                     71              0
-Lane IR drop, own run              0.37%           0.40%
-Top setup at the final stage, SS   +88.0 ps        +65.3 ps
-Lane routed utilization            53.0%           54.2%
-=================================  ==============  ==============
+=================================  ==============  ==============  ==============
+Figure                             R008            R009            R010
+=================================  ==============  ==============  ==============
+Top IR drop, VDD                   5.82%           0.77%           0.84%
+Top IR drop, VSS                   2.99%           0.76%           0.91%
+Worst drop location                lane middle     bank 7          lanes 3 and 1
+M6.W.2 markers                     71              0               0
+Lane IR drop, own run              0.37%           0.40%           0.40%
+Top setup, flow's final stage, SS  +88.0 ps        +65.3 ps        n/a
+Top setup, sign-off, SS            +91.8 ps        n/a             +78.1 ps
+Lane routed utilization            53.0%           54.2%           54.2%
+=================================  ==============  ==============  ==============
 
-The top's worst drop now lies at a bank in the top region, not at a lane.
-The deck samples windows, so DRC on the rest of the die was not run in this
-trial. The top's setup slack fell because its M6 and M7 over the lanes
-carry more pads, which the whole sign-off run of the top judges.
+The partial run put the worst drop at bank 7 and the whole run at the
+lanes' middle row, about 0.1 point higher. The cause of the difference
+between the two runs was not looked into. Either figure is well inside the
+2.0% share. The deck samples windows, so DRC on the rest of the die was not
+run in this trial.

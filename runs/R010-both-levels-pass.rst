@@ -10,11 +10,12 @@ R010 Both Levels Pass Their Sign-off
 1. Result
 =========
 
-Both levels were rebuilt at commit ``0d8024d``, with the lane outline
-corrected to 87.264 um and the power mesh of R009, and each got a whole
-sign-off run without ``--record``. The lane gave SIGNOFF PASS with 28
-checks passed, and the top gave SIGNOFF PASS with 30 checks passed. The
-top's verdict lines are these.
+Both levels were rebuilt from the tree of commit ``0d8024d``, with the lane
+outline corrected to 87.264 um and the power mesh of R009, and each got a
+whole sign-off run without ``--record``. The reports were saved at commit
+``a525d5c``, which adds only make targets. The lane gave SIGNOFF PASS with
+28 checks passed, and the top gave SIGNOFF PASS with 30 checks passed. Some
+of the top's verdict lines follow.
 
 .. code-block:: text
 
@@ -57,10 +58,11 @@ Power, workload, TT               190.8 mW           190.6 mW
 2. Own Checks
 =============
 
-The project's own checks were run on the same build. Stage margins, Vt
-mix, cells, utilization, channels, clocks and flat timing pass at both
-levels. The top's stage margins are 149.5, 50.6 and 66.8 ps and the lane's
-103.2, 57.8 and 43.0 ps. RC and correlation still fail.
+The project's checks were run on the same build. Stage margins, Vt mix,
+cells, utilization, channels, clocks and flat timing pass at both levels.
+The top's stage margins are 149.5, 50.6 and 66.8 ps and the lane's 103.2,
+57.8 and 43.0 ps. The RC and correlation checks still fail, as the
+following table shows.
 
 =================================  =====================  =====================
 Check                              cmp_lane               kotare_cmp

@@ -74,14 +74,15 @@ Lane endpoints outside 25 ps      16                   7
 Top endpoints outside 25 ps       196                  258
 ================================  ===================  ===================
 
-The lane lost 22 ps of setup slack at sign-off, because its timer no
-longer over-reads joined gate inputs, so repair stops sooner. It still
-meets every margin.
+The lane lost 22 ps of setup slack at sign-off. The refit, the new
+synthesis and the timer setting came in the same rebuild, and their shares
+were not separated. The setting alone moved one lane register by 7 ps at
+global route. The lane still meets every margin.
 
 3. What Still Fails
 ===================
 
-The RC check fails at both levels and the correlation check at the top.
+The RC and correlation checks fail at both levels.
 Three attempts have been made on them: the fit on detailed-routed wires
 (R006), the fit on the global-route estimate (this run), and a search of
 global-route layer adjustments and whole-table scalings, judged on the check
@@ -109,7 +110,7 @@ Both rows stay in ``signoff/pending`` with these figures.
 =============
 
 The RTL is frozen at this run, with the outline that 54% lane utilization
-gave in R009: a lane of 87.264 by 95.04 um (8,293.6 um2) and a die of
-517.992 by 104.22 um (53,985 um2), derived in the design specification,
+gave in R009. The lane is 87.264 by 95.04 um (8,293.6 um2) and the die
+517.992 by 104.22 um (53,985 um2), as derived in the design specification,
 section 8. Later RTL changes need a reason from a report, a review or a
 failing test.
