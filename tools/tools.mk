@@ -68,13 +68,14 @@ EQ_INPUTS   := tools/eq_lane.sh
 # Each call runs in folder DIR, where the bench finds its generated include,
 # and every register starts at X. Netlists run with the specify blocks off,
 # so every cell is a zero-delay gate. A run that hangs is ended and fails.
-# Usage: $(call sim_netlist,DIR,BENCH,DEFINES,CELL_LIBRARY,FILES,LOG)
-#        $(call sim_rtl,DIR,BENCH,DEFINES,CELL_LIBRARY,FILES,LOG)
+# PLUSARGS reach the bench after the top's name.
+# Usage: $(call sim_netlist,DIR,BENCH,DEFINES,CELL_LIBRARY,FILES,LOG,PLUSARGS)
+#        $(call sim_rtl,DIR,BENCH,DEFINES,CELL_LIBRARY,FILES,LOG,PLUSARGS)
 SIM_SEED      ?= 1
 SIM_TIMEOUT_S ?= 900
 
 sim_check   = (cd $(1) && timeout $(SIM_TIMEOUT_S) $(SIM) --seed $(SIM_SEED) \
               --timescale 1ns/1ps $(7) $(addprefix -D,$(3)) -I . -v $(abspath $(4)) $(abspath $(5)) \
-              --top $(2)) > $(6) 2>&1
-sim_netlist = $(call sim_check,$(1),$(2),$(3),$(4),$(5),$(6),-nospecify)
-sim_rtl     = $(call sim_check,$(1),$(2),$(3),$(4),$(5),$(6))
+              --top $(2) $(8)) > $(6) 2>&1
+sim_netlist = $(call sim_check,$(1),$(2),$(3),$(4),$(5),$(6),-nospecify,$(7))
+sim_rtl     = $(call sim_check,$(1),$(2),$(3),$(4),$(5),$(6),,$(7))
