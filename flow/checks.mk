@@ -165,17 +165,23 @@ BENCH_FILES := tb/cmp_model_pkg.sv tb/cmp_bench_pkg.sv tb/kotare_cmp_tb.sv
 BENCH_RUNS  := $(shell python3 -c 'import json; print(" ".join(a.replace(" ", ",") for a in json.load(open("design.json"))["bench"]["plusargs"]))')
 
 # Each run is named after its plusargs, with commas for spaces, and passes
-# only when its last line says so.
+# only when its last line says so and its summary names the test and seed
+# that the plusargs ask for.
 bench: $(SIM_CELLS)
 	@rm -rf $(BENCH_DIR)
 	@mkdir -p $(BENCH_DIR)
 	@cp -r tests $(BENCH_DIR)/tests
 	@failed=0; for run in $(BENCH_RUNS); do \
 	    log=$(BENCH_DIR)/$${run//[+=]/}.log; \
+	    plusargs=$$(echo $$run | tr ',' ' '); \
 	    $(call sim_rtl,$(BENCH_DIR),kotare_cmp_tb,,$(SIM_CELLS), \
-	        $(TOP_MACRO_MODELS) $(TOP_FILES) $(BENCH_FILES),$$log,$${run//,/ } +period_ns=1.0) || true; \
-	    if [ "$$(grep -v '^\s*$$' $$log | tail -n 1)" = "BENCH PASS" ]; then echo "pass  $$run"; \
-	    else echo "FAIL  $$run"; tail -n 5 $$log; failed=1; fi; \
+	        $(TOP_MACRO_MODELS) $(TOP_FILES) $(BENCH_FILES),$$log,$$plusargs +period_ns=1.0) || true; \
+	    named="^run $$(echo $$run | sed 's/^+test=\([a-z_]*\),+seed=\([0-9]*\)$$/\1 seed \2/'):"; \
+	    if [ "$$(grep -v '^\s*$$' $$log | tail -n 1)" != "BENCH PASS" ]; then \
+	        echo "FAIL  $$run"; tail -n 5 $$log; failed=1; \
+	    elif ! grep -q "$$named" $$log; then \
+	        echo "FAIL  $$run passed without running the test that it names"; failed=1; \
+	    else echo "pass  $$run"; fi; \
 	done; exit $$failed
 
 LATENCY_DIR   := $(CHECKS_DIR)/latency
@@ -192,4 +198,17 @@ check-latency: $(SIM_CELLS)
 	@grep -i 'latency\|BENCH' $(LATENCY_DIR)/latency.log | tail -n 12
 	@[ "$$(grep -v '^\s*$$' $(LATENCY_DIR)/latency.log | tail -n 1)" = "BENCH PASS" ]
 
-.PHONY: bench check-latency
+# The bound is lowered below the measured latency, and the run must fail.
+check-latency-demo: $(SIM_CELLS)
+	@rm -rf $(LATENCY_DIR)-demo
+	@mkdir -p $(LATENCY_DIR)-demo
+	@cp -r tests $(LATENCY_DIR)-demo/tests
+	@if $(call sim_rtl,$(LATENCY_DIR)-demo,kotare_cmp_latency_tb,,$(SIM_CELLS), \
+	        $(TOP_MACRO_MODELS) $(TOP_FILES) $(LATENCY_FILES),$(LATENCY_DIR)-demo/latency.log, \
+	        +seed=1 +period_ns=1.0 +bound=12) \
+	        && [ "$$(grep -v '^\s*$$' $(LATENCY_DIR)-demo/latency.log | tail -n 1)" = "BENCH PASS" ]; then \
+	    echo "the latency bench passed a bound of 12 cycles"; exit 1; fi
+	@grep 'above 12' $(LATENCY_DIR)-demo/latency.log | head -n 3
+	@echo "check-latency-demo: the run failed on a 12-cycle bound, as it must"
+
+.PHONY: bench check-latency check-latency-demo

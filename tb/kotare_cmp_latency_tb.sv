@@ -24,12 +24,12 @@ module kotare_cmp_latency_tb;
     // ------------------------------------------------------------------------
     localparam int LANES       = 4;
     localparam int BANKS       = 8;
-    localparam int BOUND       = 20;
     localparam int PHASES      = 5;
     localparam int HELD        = 3;
 
     real  period_ns      = 1.0;
     int   seed           = 1;
+    int   bound          = 20;
     bit   settings_ready = 0;
     cmp_random rng;
 
@@ -41,6 +41,7 @@ module kotare_cmp_latency_tb;
     initial begin : settings
         void'($value$plusargs("period_ns=%f", period_ns));
         void'($value$plusargs("seed=%d", seed));
+        void'($value$plusargs("bound=%d", bound));
         rng            = new(seed);
         settings_ready = 1;
     end
@@ -456,8 +457,8 @@ module kotare_cmp_latency_tb;
             $display("latency at %s: %0d objects of %0.1f bits, worst %0d cycles, mean %0.1f%s", phase_name[index],
                      count[index], real'(bits[index]) / real'(count[index]), worst[index],
                      real'(total[index]) / real'(count[index]), note);
-            if (index <= HELD && worst[index] > BOUND)
-                bench_fail($sformatf("latency at %s is %0d cycles, above %0d", phase_name[index], worst[index], BOUND));
+            if (index <= HELD && worst[index] > bound)
+                bench_fail($sformatf("latency at %s is %0d cycles, above %0d", phase_name[index], worst[index], bound));
         end
     endtask
 
