@@ -37,6 +37,7 @@ R010   0d8024d  cmp_lane    sign-off      +61.7 ps     0         +7.9 ps   0    
 R010   0d8024d  kotare_cmp  sign-off      +78.1 ps     0         +10.7 ps  0         0      SIGNOFF PASS, 53,985 um2 die
 R011   4e1b147  cmp_lane    sign-off      +39.6 ps     0         +8.6 ps   0         0      SIGNOFF PASS, 53.8%, recorded
 R011   4e1b147  kotare_cmp  sign-off      +88.7 ps     0         +12.2 ps  0         0      SIGNOFF PASS, recorded
+R012   6d63a85  cmp_lane    RC trials     n/a          n/a       n/a       n/a       n/a    fit and timer setting kept
 =====  =======  ==========  ============  ===========  ========  ========  ========  =====  ==============================
 
 2. RTL Freeze
