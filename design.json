@@ -74,6 +74,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload +seed=1",
+      "+test=workload_edge +seed=13",
       "+test=random +seed=2",
       "+test=backpressure +seed=3",
       "+test=crossings +seed=4",
@@ -83,8 +84,7 @@
       "+test=core_reset +seed=8",
       "+test=ahb_reset +seed=9",
       "+test=both_resets +seed=10",
-      "+test=mixed +seed=11",
-      "+test=mixed +seed=12"
+      "+test=mixed +seed=11"
     ],
     "timescale": "1ns/1ps"
   },

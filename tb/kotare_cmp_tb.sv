@@ -31,6 +31,7 @@ module kotare_cmp_tb;
     localparam int KIND_BURST    = 2;
     localparam int KIND_REPEAT   = 3;
     localparam int KIND_MIXED    = 4;
+    localparam int KIND_EDGE     = 5;
 
     string     test_name      = "workload";
     int        seed           = 1;
@@ -676,9 +677,32 @@ module kotare_cmp_tb;
                     return rng.next();
                 return perturb(template_object[lane][rank % 64], rng.between(0, 6));
             end
+            KIND_EDGE:
+                return edge_object(lane, rank);
             default:
                 return perturb(template_object[lane][rank % 64], 1);
         endcase
+    endfunction
+
+    // An EDGE object lies a few units off its rank's template in every field
+    // but flags. The pt offset grows with pt and stays below 50, half the
+    // smallest step between template ranks, so every crossing keeps falling
+    // pt. These spreads code at about 2.55:1 once k has settled.
+    localparam int EDGE_SPREAD [FIELDS] = '{8, 7, 7, 2, 2, 0};
+
+    function automatic logic [63:0] edge_object(int lane, int rank);
+        logic [63:0] object;
+        int          spread;
+        object = template_object[lane][rank % 64];
+        for (int field = 0; field < FIELDS; field++) begin
+            spread = EDGE_SPREAD[field];
+            if (field == 0)
+                spread = spread + int'(field_of(object, 0) >> 12);
+            object = set_field(object, field, field_of(object, field) + rng.between(-spread, spread));
+        end
+        if (rng.chance(10))
+            object = set_field(object, 5, field_of(object, 5) + 1);
+        return object;
     endfunction
 
     function automatic void make_templates();
@@ -1107,6 +1131,124 @@ module kotare_cmp_tb;
         $display("workload: %0d objects in %0d coded bits, compression ratio %0.3f", objects, bits, ratio);
         if (ratio < 2.5)
             bench_fail($sformatf("workload stream compresses only %0.3f:1", ratio));
+        finish_run();
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Full rate at the 5:2 edge
+    // ------------------------------------------------------------------------
+    localparam real EDGE_RATIO_LOW  = 2.50;
+    localparam real EDGE_RATIO_HIGH = 2.60;
+    localparam int  EDGE_BEATS      = 24;
+
+    bit     edge_watch  = 0;
+    longint edge_cycles = 0;
+    int     edge_position [LANES];
+    longint edge_stalls   [LANES][EDGE_BEATS];
+    longint edge_first    [LANES];
+    longint edge_last     [LANES];
+
+    initial begin
+        for (int lane = 0; lane < LANES; lane++) begin
+            for (int beat = 0; beat < EDGE_BEATS; beat++)
+                edge_stalls[lane][beat] = 0;
+            edge_position[lane] = 0;
+            edge_first[lane]    = -1;
+            edge_last[lane]     = -1;
+        end
+    end
+
+    // Stalls in the window, by window cycle and by the offered beat's
+    // position in its crossing
+    always @(posedge clk) begin : edge_stall_log
+        int position;
+        if (edge_watch)
+            edge_cycles = edge_cycles + 1;
+        for (int lane = 0; lane < LANES; lane++) begin
+            position = in_start[lane] ? 0 : edge_position[lane];
+            if (in_valid[lane] && in_ready[lane] === 1'b1) begin
+                edge_position[lane] = position + 1;
+            end else if (edge_watch && in_valid[lane]) begin
+                edge_stalls[lane][position % EDGE_BEATS] = edge_stalls[lane][position % EDGE_BEATS] + 1;
+                if (edge_first[lane] < 0)
+                    edge_first[lane] = edge_cycles;
+                edge_last[lane] = edge_cycles;
+            end
+        end
+    end
+
+    task automatic test_workload_edge();
+        longint start_count;
+        longint start_cycle;
+        longint start_objects [LANES];
+        longint start_bits    [LANES];
+        longint figure;
+        longint objects;
+        longint bits;
+        longint stalls        [LANES];
+        real    ratio         [LANES];
+        string  positions;
+
+        for (int crossing = 0; crossing < 110; crossing++)
+            for (int lane = 0; lane < LANES; lane++)
+                queue_crossing(lane, 48, KIND_EDGE);
+
+        // The first crossing codes against zero and drives k far above the
+        // residuals. The lanes may stall until k has come down, so the window
+        // and its ratio start after that.
+        wait_cycles(400);
+        for (int lane = 0; lane < LANES; lane++) begin
+            start_objects[lane] = lanes[lane].encoder.objects;
+            start_bits[lane]    = lanes[lane].encoder.stream.length;
+        end
+        start_count = objects_accepted;
+        start_cycle = cycle;
+        edge_watch  = 1;
+        wait_cycles(2000);
+        edge_watch  = 0;
+        figure = (objects_accepted - start_count) * 1000 / (cycle - start_cycle);
+        $display("FIGURE objects_per_kcycle %0d", figure);
+
+        // Window ratio and stalls of each lane, all printed before any check
+        for (int lane = 0; lane < LANES; lane++) begin
+            objects      = lanes[lane].encoder.objects - start_objects[lane];
+            bits         = lanes[lane].encoder.stream.length - start_bits[lane];
+            ratio[lane]  = (bits > 0) ? 64.0 * real'(objects) / real'(bits) : 0.0;
+            stalls[lane] = 0;
+            positions    = "";
+            for (int beat = 0; beat < EDGE_BEATS; beat++) begin
+                stalls[lane] = stalls[lane] + edge_stalls[lane][beat];
+                if (edge_stalls[lane][beat] > 0)
+                    positions = {positions, $sformatf(" %0d:%0d", beat, edge_stalls[lane][beat])};
+            end
+            $display("workload_edge: lane %0d codes %0d objects in %0d bits, compression ratio %0.3f, %0d stall cycles",
+                     lane, objects, bits, ratio[lane], stalls[lane]);
+            if (stalls[lane] > 0)
+                $display("workload_edge: lane %0d stalls from window cycle %0d to %0d, by beat of the crossing%s",
+                         lane, edge_first[lane], edge_last[lane], positions);
+        end
+
+        for (int lane = 0; lane < LANES; lane++) begin
+            if (ratio[lane] < EDGE_RATIO_LOW || ratio[lane] > EDGE_RATIO_HIGH)
+                bench_fail($sformatf("lane %0d stream compresses %0.3f:1, outside %0.2f to %0.2f",
+                                     lane, ratio[lane], EDGE_RATIO_LOW, EDGE_RATIO_HIGH));
+            if (stalls[lane] > 0)
+                bench_fail($sformatf("in%0d_ready stalled %0d cycles at the 5:2 edge", lane, stalls[lane]));
+            if (beat_queue[lane].size() == 0)
+                bench_fail($sformatf("lane %0d ran out of beats inside the window", lane));
+        end
+        if (figure < 8000)
+            bench_fail($sformatf("%0d objects per 1000 cycles at the 5:2 edge, expected 8000", figure));
+
+        wait_inputs_idle();
+        objects = 0;
+        bits    = 0;
+        for (int lane = 0; lane < LANES; lane++) begin
+            objects = objects + lanes[lane].encoder.objects;
+            bits    = bits + lanes[lane].encoder.stream.length;
+        end
+        $display("workload_edge: %0d objects in %0d coded bits over the whole run, compression ratio %0.3f",
+                 objects, bits, 64.0 * real'(objects) / real'(bits));
         finish_run();
     endtask
 
@@ -1922,17 +2064,18 @@ module kotare_cmp_tb;
         end
         power_on_resets();
         case (test_name)
-            "workload":     test_workload();
-            "random":       test_random();
-            "backpressure": test_backpressure();
-            "crossings":    test_crossings();
-            "escapes":      test_escapes();
-            "flush":        test_flush();
-            "registers":    test_registers();
-            "core_reset":   test_core_reset();
-            "ahb_reset":    test_ahb_reset();
-            "both_resets":  test_both_resets();
-            "mixed":        test_mixed();
+            "workload":      test_workload();
+            "workload_edge": test_workload_edge();
+            "random":        test_random();
+            "backpressure":  test_backpressure();
+            "crossings":     test_crossings();
+            "escapes":       test_escapes();
+            "flush":         test_flush();
+            "registers":     test_registers();
+            "core_reset":    test_core_reset();
+            "ahb_reset":     test_ahb_reset();
+            "both_resets":   test_both_resets();
+            "mixed":         test_mixed();
             default: begin
                 bench_fail($sformatf("no run named %s", test_name));
                 end_run();
