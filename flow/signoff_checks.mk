@@ -328,8 +328,10 @@ MARGIN_DEMO := $(DEMO_DIR)/margins/cmp_lane
 check-margins-demo:
 	@rm -rf $(MARGIN_DEMO)
 	@mkdir -p $(MARGIN_DEMO)/place/reports $(MARGIN_DEMO)/cts/reports $(MARGIN_DEMO)/route/reports
-	@touch -d 2000-01-01 $(MARGIN_DEMO)/place/8_placed.odb $(MARGIN_DEMO)/cts/1_cts.odb
+	@touch -d 2000-01-01 $(MARGIN_DEMO)/place/8_placed.sha $(MARGIN_DEMO)/cts/1_cts.sha
 	@cp build/cmp_lane/place/reports/timing.rpt $(MARGIN_DEMO)/place/reports/
+	@touch -d 2000-01-01 $(MARGIN_DEMO)/place/reports/timing.rpt
+	@touch $(MARGIN_DEMO)/place/8_placed.sha
 	@sed '/^setup_wns_ss_ps/d' build/cmp_lane/cts/reports/1_cts.rpt > $(MARGIN_DEMO)/cts/reports/1_cts.rpt
 	@sed 's/^setup_wns_ss_ps .*/setup_wns_ss_ps        12.0/' build/cmp_lane/route/reports/2_global.rpt \
 	    > $(MARGIN_DEMO)/route/reports/2_global.rpt
@@ -339,8 +341,9 @@ check-margins-demo:
 	    tclsh scripts/check_margins.tcl)
 	@$(call expect_message,$(MARGIN_DEMO)/check.log,clock tree: .* has no figure setup_wns_ss_ps)
 	@$(call expect_message,$(MARGIN_DEMO)/check.log,global route: setup margin 12.0 ps)
+	@$(call expect_message,$(MARGIN_DEMO)/check.log,placement: .* is older than)
 	@grep '^FAIL ' $(MARGIN_DEMO)/check.log
-	@echo "check-margins-demo: failed on both faulty reports, as it must"
+	@echo "check-margins-demo: failed on all three faulty reports, as it must"
 
 # Every RVT cell of the routed lane turns SLVT.
 check-vt-demo:

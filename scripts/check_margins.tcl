@@ -13,12 +13,14 @@ set level_dir [setting MARGIN_DIR]
 # ----------------------------------------------------------------------------
 
 # Each stage gives its worst setup slack at SS in one line of its report. A
-# report older than the database that its stage started from belongs to an
-# earlier run, and is refused.
+# report older than the content stamp of the database that its stage started
+# from belongs to an earlier layout, and is refused. The stamp changes only
+# with the content, so a database that make writes again from the same
+# inputs keeps its reports.
 set stages [list \
-    placement    place/reports/timing.rpt  worst_ps        place/8_placed.odb [setting MARGIN_PLACE_PS] \
-    "clock tree" cts/reports/1_cts.rpt     setup_wns_ss_ps place/8_placed.odb [setting MARGIN_CTS_PS] \
-    "global route" route/reports/2_global.rpt setup_wns_ss_ps cts/1_cts.odb  [setting MARGIN_ROUTE_PS]]
+    placement    place/reports/timing.rpt  worst_ps        place/8_placed.sha [setting MARGIN_PLACE_PS] \
+    "clock tree" cts/reports/1_cts.rpt     setup_wns_ss_ps place/8_placed.sha [setting MARGIN_CTS_PS] \
+    "global route" route/reports/2_global.rpt setup_wns_ss_ps cts/1_cts.sha  [setting MARGIN_ROUTE_PS]]
 
 set rows {}
 foreach {stage report key start limit} $stages {
