@@ -38,6 +38,9 @@ R010   0d8024d  kotare_cmp  sign-off      +78.1 ps     0         +10.7 ps  0    
 R011   4e1b147  cmp_lane    sign-off      +39.6 ps     0         +8.6 ps   0         0      SIGNOFF PASS, 53.8%, recorded
 R011   4e1b147  kotare_cmp  sign-off      +88.7 ps     0         +12.2 ps  0         0      SIGNOFF PASS, recorded
 R012   6d63a85  cmp_lane    RC trials     n/a          n/a       n/a       n/a       n/a    fit and timer setting kept
+R013   4a481a9  both        release run   +39.6 ps     0         +8.6 ps   0         0      make signoff, same DEFs
+R013   a58786a  cmp_lane    sign-off      +39.6 ps     0         +8.6 ps   0         0      SIGNOFF PASS, last bench
+R013   a58786a  kotare_cmp  sign-off      +88.7 ps     0         +12.2 ps  0         0      SIGNOFF PASS, last bench
 =====  =======  ==========  ============  ===========  ========  ========  ========  =====  ==============================
 
 2. RTL Freeze
