@@ -24,3 +24,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# outline fixed at RTL freeze: 87.264 x 95.04 um, 54% utilization routed
+[[goal]]
+figure = "die_area_um2"
+max = 8294

@@ -79,3 +79,8 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_objects_per_kcycle"
 min = 8000
+
+# outline fixed at RTL freeze: 517.992 x 104.22 um strip, lanes at 54% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 53986
