@@ -182,6 +182,7 @@ puts "cts: $small_trees small gated clocks buffered"
 set ::clock_tree_built 1
 read_sdc $sdc_file
 estimate_parasitics -placement
+::port_budgets::update
 report_clock_latency -include_internal_latency
 puts [format "cts: before repair, setup %.1f ps at SS, hold %.1f ps at FF" \
     [worst_slack -max -corner SS] [worst_slack -min -corner FF]]
@@ -206,5 +207,6 @@ check_placement -verbose
 connect_supplies
 
 estimate_parasitics -placement
+::port_budgets::update
 write_stage_report $cts_dir 1_cts
 save_corner_stage $cts_dir 1_cts

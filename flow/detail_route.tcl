@@ -11,6 +11,11 @@ set route_dir build/$design/route
 set ::clock_tree_built 1
 open_corner_stage $route_dir 2_global
 
+# The router spaces nets by slack, so the port budgets are set from the
+# routed estimate first.
+estimate_parasitics -global_routing
+::port_budgets::update
+
 # ----------------------------------------------------------------------------
 # Detailed routing
 # ----------------------------------------------------------------------------

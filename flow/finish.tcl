@@ -47,4 +47,5 @@ write_spef $final_dir/$design.spef
 foreach corner $timing_corners {
     read_spef -corner $corner $final_dir/$design.spef
 }
+::port_budgets::update
 write_stage_report $final_dir 4_final

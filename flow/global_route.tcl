@@ -56,6 +56,7 @@ foreach {layer adjustment} $route_layer_adjustment {
 file mkdir $route_dir/reports
 global_route -congestion_report_file $route_dir/reports/congestion.rpt -verbose
 estimate_parasitics -global_routing
+::port_budgets::update
 puts [format "global_route: before repair, setup %.1f ps at SS, hold %.1f ps at FF" \
     [worst_slack -max -corner SS] [worst_slack -min -corner FF]]
 
@@ -80,6 +81,7 @@ set routable [check_routability -report_file $route_dir/reports/crowded.rpt]
 puts "global_route: after repair, [expr {$routable ? {routes clean} : {overflow left}}]"
 
 estimate_parasitics -global_routing
+::port_budgets::update
 write_stage_report $route_dir 2_global
 set channel [open $route_dir/reports/2_global.rpt a]
 puts $channel [format "%-22s %s" routes_clean [expr {$routable ? "yes" : "no"}]]

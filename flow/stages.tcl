@@ -20,6 +20,7 @@ proc open_corner_stage {folder stage} {
         }
     }
     read_db $folder/$stage.odb
+    source flow/port_budgets.tcl
     read_sdc $sdc_file
     source $tech($design,rc)
     set_dont_use $tech(dont_use)

@@ -25,7 +25,8 @@ set level $::env(SLACK_LEVEL)
 # ----------------------------------------------------------------------------
 
 # The stage database is timed as its stage timed it: the slow corner, the
-# propagated tree, and parasitics estimated from the global routes.
+# propagated tree, port budgets in numeric form, and parasitics estimated
+# from the global routes.
 foreach vt {R L SL} {
     foreach lib $tech(libs,SS,$vt) {
         read_liberty $lib
@@ -39,12 +40,14 @@ if {[info exists ::env(SLACK_PARTITION_LIB)] && $::env(SLACK_PARTITION_LIB) ne "
 }
 read_db $::env(SLACK_DB)
 set ::clock_tree_built 1
+source flow/port_budgets.tcl
 read_sdc $::env(SLACK_SDC)
 apply_layer_rc $::env(SLACK_RC)
 set_routing_layers \
     -signal [join $tech($level,signal_layers) -] \
     -clock  [join $tech($level,clock_layers) -]
 estimate_parasitics -global_routing
+::port_budgets::update
 
 # ----------------------------------------------------------------------------
 # Endpoints
