@@ -10,22 +10,111 @@ Kotare-CMP Integration Notes
 1. Placement in the Aggregator
 ==============================
 
+1.1 Outline
+-----------
+
 The aggregator carries two Kotare-CMP blocks, one for each detector half.
-Each block is a 5:1 strip of about 522 by 104 um. Its south edge faces the
-link receivers, its north edge the readout DMA, and its west edge the
-AHB-Lite fabric. Input stream N enters the south edge in front of lane N, and
-``clk`` and ``rst_n`` enter the south edge at the middle. The page stream and
-the scan ports leave the north edge in front of the top region.
+Each block is a 5:1 strip of 517.992 by 104.22 um (53,985 um2), with lanes
+of 87.264 by 95.04 um, as derived in the design specification, section 8.
+Its south edge faces the link receivers, its north edge the readout DMA, and
+its west edge the AHB-Lite fabric. The east edge carries no pins.
+
+The block routes its signals on M2 to M7, and its power mesh takes M8 and
+M9 over the whole outline. Chip signals must therefore go around the block.
+The chip grid joins the block on its M9 straps (section 4).
+
+1.2 Pins
+--------
+
+Input stream N enters the south edge in front of lane N, and ``clk`` and
+``rst_n`` enter the south edge at the middle. The page stream and the scan
+ports are on the north edge, the page stream in front of the top region and
+each lane's scan pins in front of that lane. The AHB-Lite port is on the
+west edge. The pins of lanes 2 and 3 stand in mirrored order, because those
+lanes are placed mirrored. The tables of this section are generated from
+the final layout with ``make pin-table``.
+
+.. include:: integration_pins.rst
 
 2. Clocks and Resets
 ====================
 
+2.1 Clocks
+----------
+
 ``clk`` runs at 1.0 GHz and ``hclk`` at 250 MHz, with no phase relation.
-Both run at 100 MHz in scan shift. ``rst_n`` may be asserted and released at
-any time and must stay low for at least 32 ``clk`` cycles. ``hresetn`` must
-be released synchronously to ``hclk``, as AHB-Lite requires, and must stay
-low for at least 8 ``hclk`` cycles. The behaviour of each reset is given in
-the Kotare-CMP Interface Specification, section 9.
+Both run at 100 MHz in scan shift. Each clock port is taken as driven by a
+BUFx2_ASAP7_75t_R.
+
+2.2 Clock Insertion Delay
+-------------------------
+
+The chip clock tree must balance each block at the insertion delay given in
+the following table, in ps from the clock port to the clock pins of the
+block's registers and memories. The figures are nominal, without the 5%
+on-chip variation of the constraints, and were measured on the final layout
+of R011 with its OpenRCX extraction by ``make check-clock CLOCK_CORNERS="SS
+TT FF"`` (``scripts/clock_arrivals.tcl``). The top region's registers and the lanes'
+registers are given apart, because the top's tree feeds each lane's clock
+pin and the lane's own tree follows.
+
+========  ======  ========  ============  ==========  ====================
+Clock     Corner  Top mean  Top earliest  Top latest  Lane registers, mean
+========  ======  ========  ============  ==========  ====================
+``clk``   SS      324.3     316.2         370.4       323.0 to 338.0
+``clk``   TT      234.3     226.9         266.5       232.8 to 246.5
+``clk``   FF      183.8     175.3         208.2       182.7 to 195.2
+``hclk``  SS      157.0     156.0         158.3       n/a
+``hclk``  TT      119.2     118.3         121.1       n/a
+``hclk``  FF      97.8      96.8          100.1       n/a
+========  ======  ========  ============  ==========  ====================
+
+The lane column gives the range over the four lanes of the mean arrival at
+each lane's own registers. Lanes 0 and 3, at the ends of the strip, are the
+latest. The port budgets of section 3 count from the mean clock arrival at
+the port registers. A chip tree that balances the block at the insertion
+of this table gives the neighbours' registers the same clock edge as the
+block's port registers, so the budgets hold as stated.
+
+2.3 Resets
+----------
+
+Both resets are active low, and every register is reset synchronously, so
+both clocks must run while either reset is asserted. The resets need no
+order. They may be asserted and released in either order and may overlap
+in any way (Kotare-CMP Interface Specification, section 9.3). Their lengths
+and releases are given in the following table.
+
+===========  =================  ===================================  =================
+Reset        Minimum length     Assertion and release                Longest path
+===========  =================  ===================================  =================
+``rst_n``    32 ``clk`` cycles  Any time, both edges synchronized    12 ``clk`` cycles
+``hresetn``  8 ``hclk`` cycles  Any time, released synchronously to  3 ``hclk`` cycles
+                                ``hclk`` as AHB-Lite requires
+===========  =================  ===================================  =================
+
+The minimum lengths are those of the interface specification, section 9.
+The last column is the longest path that each reset must clear, derived in
+the design specification, section 5.2, and both minimums hold a margin
+over it for the phase of the other clock. Each reset reaches the design in
+the following order.
+
+======================================  ========  =====================================
+Stage                                   Clock     Effect
+======================================  ========  =====================================
+``rst_n`` into ``u_core_reset_sync``    ``clk``   Two stages, then the top's core reset
+Top pipeline register ``lane_reset_n``  ``clk``   One register for each lane
+Lane input register ``rst``             ``clk``   Resets the lane, clock gates opened
+Core reset into ``u_bridge_ahb``        ``hclk``  Two stages, then the AHB side sees it
+``hresetn`` into ``u_ahb_reset_sync``   ``hclk``  Two stages, then the AHB-domain reset
+AHB reset into ``u_bridge_core``        ``clk``   Two stages, then the core side of the
+                                                  bridge returns to idle
+======================================  ========  =====================================
+
+``inN_ready`` and ``page_valid`` are low from the eighth ``clk`` cycle after
+``rst_n`` falls, and the AHB slave's address capture, ``hreadyout`` and
+``hresp`` follow ``hresetn`` directly. The behaviour of each reset is given
+in the interface specification, section 9.
 
 3. Timing Budgets
 =================
@@ -49,20 +138,92 @@ otherwise.
 4. Power
 ========
 
-M8 and M9 carry the block's power mesh. The aggregator's grid connects to
-its M9 straps, which are 1.6 um wide and run north to south in VSS and VDD
-pairs at an 8.64 um pitch. Static IR drop is held to 2.0% of the supply in
-the top and 1.0% inside each lane, which together make up the 3% rail
-budget, with the M9 straps taken as ideal supplies.
+4.1 Connection
+--------------
+
+The aggregator's grid connects to the block's M9 straps, which run north to
+south over the whole height in VSS and VDD pairs (section 1.2 gives their
+positions). Below M9 the block carries its own grid, whose layers are given
+in the following table. The sizes are derived in the design specification,
+section 8.4.
+
+======  ==========  ==========  ==========  =============================================
+Layer   Direction   Width (um)  Pitch (um)  Use
+======  ==========  ==========  ==========  =============================================
+M9      vertical    1.600       8.640       Supply pins, VSS and VDD centres 3.2 um apart
+M8      horizontal  0.480       8.640       Mesh, VSS and VDD centres 0.72 um apart, one
+                                            pair over the lanes' middle row
+M5      vertical    0.312       4.320       Lane straps, the lane's supply pins
+M5      vertical    0.120       4.320       Top straps in the margins and the top region
+M1, M2  horizontal  0.018       row         Rails along the cell rows
+======  ==========  ==========  ==========  =============================================
+
+Via stacks join M8 to the M5 straps of each lane, with six rows of cuts,
+and to the top region's straps, with four rows because M6 carries the
+banks' buses there. The banks' M4 supply bars are joined to the M5 straps
+above them.
+
+4.2 Static IR Drop
+------------------
+
+The 3% static drop allowed on each rail is shared as 2.0% in the top and
+1.0% inside each lane, because the drops of the two levels add. Sign-off
+takes the M9 straps as ideal supplies, so the chip grid's own drop down to
+them is outside this share and must be held by the chip. The drops of R011
+are given in the following table as shares of 0.7 V, with each register
+file taken at 1.5 mW and each bank at 2.0 mW.
+
+====  =========  ============  ==========  ============
+Rail  Top share  Top (R011)    Lane share  Lane (R011)
+====  =========  ============  ==========  ============
+VDD   2.0%       0.84% (est.)  1.0%        0.37% (est.)
+VSS   2.0%       0.91% (est.)  1.0%        0.32% (est.)
+====  =========  ============  ==========  ============
+
+The block drew 190.8 mW at TT on the workload bench (R011, est.), about
+273 mA on each rail. The figures are estimates, because the memories have
+no layout and a typical view only.
 
 5. Scan
 =======
 
 The block has 20 scan chains, all with ``scan_en`` as the shift enable.
-Chains 0 to 15 run through the lanes, chains 16 to 18 are on ``clk`` and
-chain 19 is on ``hclk``. ASAP7 scan flip-flops have only an inverting
-output, so a chain may invert. The chain lengths are listed in the report
-of the scan check (``build/checks/scan-top/chains.rpt``).
+Chain N runs from ``scan_in[N]`` to ``scan_out[N]``. The chains of the
+final netlists of R011, as ``make check-scan-top`` traced them with
+``scripts/scan_chains.py``, are given in the following table.
+
+==========  ========  ===================  =====  ========
+Chains      Clock     Through              Flops  Polarity
+==========  ========  ===================  =====  ========
+4N          ``clk``   lane N, its chain 0  986    true
+4N + 1      ``clk``   lane N, its chain 1  987    inverted
+4N + 2      ``clk``   lane N, its chain 2  987    inverted
+4N + 3      ``clk``   lane N, its chain 3  987    inverted
+16, 17, 18  ``clk``   top region           2,285  inverted
+19          ``hclk``  AHB side             114    true
+==========  ========  ===================  =====  ========
+
+N runs from 0 to 3, and the chains hold 22,757 flip-flops in all. ASAP7 scan
+flip-flops have only an inverting output, so a chain marked inverted gives
+out the complement of what was shifted in. A full load takes 2,285 shift
+cycles, 22.85 us at 100 MHz.
+
+Flops are stitched by location. The flops of each level and clock are
+split from west to east into one strip a chain, with equal counts. Each
+chain runs south down the west half of its strip and back north up the east
+half, in bands 2.16 um high, so both of its ends lie at the north edge near
+the scan pins. The order inside a lane is the same in all four lanes. No
+chain ends on the first stage of a synchronizer. The order is that of the
+final netlist, and no separate scan-order file is written.
+
+Scan shift is timed with each level's own shift constraints. Both clocks
+run at 100 MHz, ``scan_en`` is held at 1, and every port has 4.0 ns of
+input and output delay, except ``rst_n``, which keeps its functional
+400 ps. Flat timing across the hierarchy (``make check-flat``) gave
++193.8 ps of setup slack at SS and +8.6 ps of hold slack at FF in shift
+mode, on the final layout of R011. In functional mode ``scan_en`` must be
+held low, and equivalence is proved with it at 0. In the RTL the scan
+outputs are low.
 
 6. Hand-off Views
 =================
