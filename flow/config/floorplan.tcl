@@ -7,9 +7,9 @@
 # Placement grid
 # ----------------------------------------------------------------------------
 
-# Outlines and offsets are kept on 0.432 um in x and 2.16 um in y, where the
-# 0.054 um site and 0.27 um row meet the 0.048 um pitch of M4 and M5. A lane's
-# pins then land on the top's tracks.
+# Widths and offsets in x are kept on 0.432 um, where the 0.054 um site meets
+# the 0.048 um pitch of M4 and M5, so that a lane's pins land on the top's
+# tracks. Heights and offsets in y are whole 0.27 um rows.
 set grid_x                 0.432
 
 # ----------------------------------------------------------------------------

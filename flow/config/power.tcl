@@ -12,11 +12,10 @@ set rail_width             0.018
 # ----------------------------------------------------------------------------
 
 # The M5 straps are the lane's supply pins, which the top reaches from M8.
-# At 0.312 um each via stack from the top has four columns of cuts, and the
-# strap between a stack and the lane's middle has 1.5 ohm/um in place of 3.9
-# at 0.12 um. The kit's wide via for 0.216 um straps would cover the
-# memories' 0.096 um M4 supply bars with pads of that height, which breaks
-# the deck's rule against even multiples of the M4 minimum width.
+# At 0.312 um each via stack from the top has four columns of cuts and the
+# strap has 1.5 ohm/um. The kit's wide via for 0.216 um straps is avoided,
+# because its pads on the memories' 0.096 um M4 supply bars break the deck's
+# rule against even multiples of the M4 minimum width.
 set lane_pin_layer         M5
 set lane_strap_layer       M5
 set lane_strap_width       0.312
