@@ -229,11 +229,91 @@ outputs are low.
 =================
 
 A release holds, for the top and for the lane partition, the GDS, the final
-netlist, the extracted SPEF and the SDC of each mode, and for the lane also
-the LEF abstract and Liberty views at the SS, TT and FF corners. ``make
-handoff`` builds them from a clean checkout into ``build/handoff/LEVEL``.
-ASAP7 has one set of RC rules, so one SPEF serves every corner. The SDC
-files are those of ``constraints/``, read on the final layout and written
-out again, so that each port budget names the register clock pin that it
-counts from and no longer calls the procedures of the sign-off command that
-the sources use.
+netlist, the extracted SPEF, the SDC of each mode, the LEF abstract and
+Liberty views at the SS, TT and FF corners. ``make handoff`` builds them
+from a clean checkout into ``build/handoff/LEVEL``. ASAP7 has one set of RC
+rules, so one SPEF serves every corner. The SDC files are those of
+``constraints/``, read on the final layout and written out again, so that
+each port budget names the register clock pin that it counts from and no
+longer calls the procedures of the sign-off command that the sources use.
+Each timing view is written in a session of its own, from constraints
+without port drivers.
+
+7. Contents of the Views
+========================
+
+Both levels are released with the same kinds of view, and each is written
+from the level's final database and its own extraction. The following table
+gives what each view holds and what it leaves out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - View
+     - Holds
+     - Leaves out
+   * - GDS
+     - The routed layout with the standard cells merged from the kit. The
+       top also holds the lanes, merged from their own GDS.
+     - The memories, whose cells (``fakeregfile_128x64``,
+       ``fakeregfile_64x64`` and ``fakeram_256x64``) are empty because the
+       kit ships no layout for them. Metal fill.
+   * - Netlist
+     - The routed gate netlist with the scan chains, the clock trees and the
+       repair buffers. The lanes of the top are instances of ``cmp_lane``,
+       whose netlist is released with the lane.
+     - Fill and tap cells, and every supply connection.
+   * - SPEF
+     - The level's own nets, extracted by the layout flow with the kit's RC
+       rules. The lane's SPEF is read under each lane instance of the top.
+     - The nets inside the lanes, in the top's SPEF. The sign-off extraction,
+       which the sign-off run makes on its own.
+   * - SDC
+     - The functional and scan shift constraints with the block's port
+       budgets, loads, drivers and derates. Each budget names the register
+       clock pin that it counts from.
+     - Any use with the timing model, because the register pins that the
+       budgets name exist only in the netlist.
+   * - LEF, lane
+     - The outline, the signal pins on M4 and M5, the VDD and VSS pins on
+       the M5 straps, and obstructions over the whole outline on M1 to M5.
+     - Antenna data, implant and threshold layers, and any obstruction from
+       M6 up, so the top routes over the lane there.
+   * - LEF, top
+     - The outline of 517.992 by 104.22 um, the signal pins on M4 and M5,
+       the VDD and VSS pins on every M8 strap and every M9 strap, and
+       obstructions over the whole outline on M1 to M7.
+     - Antenna data, implant and threshold layers, and any obstruction on M8
+       and M9, where only the supply straps stand.
+   * - Liberty
+     - One cell at each of SS, TT and FF, with the setup and hold check of
+       every input, the clock-to-output arcs of every output, the clock
+       insertion of ``clk`` and ``hclk``, the minimum pulse width and
+       period, the pin capacitances and the transition and load limits. An
+       output arc carries the late value, and a second arc with
+       ``sdf_cond`` carries the early one. The top also has combinational
+       arcs from ``hresetn`` to ``hreadyout`` and ``hresp``.
+     - Power, paths between registers inside the block, the clock-domain
+       crossings, and path exceptions given with ``-through`` or ``-to``. The
+       port drivers of the SDC are not counted into any arc.
+
+The setup and hold checks of a model already include the block's 5% OCV,
+while its clock-to-output arcs and clock insertion are nominal. The chip
+must therefore derate the model's delay arcs as the block's constraints
+derate its cells (0.95 early and 1.05 late), and must not derate its checks
+again. The memories have a typical view only, so any figure of a model that
+passes through a memory is an estimate at SS and FF.
+
+The block's constraints bound ``rst_n`` to one core period without clock
+latency. A model folds the latency into its setup check on ``rst_n``, so
+under that same bound it gives more slack than the block has. The chip must
+time ``rst_n`` with the netlist and SPEF of both levels, as the flat timing
+check of the block does.
+
+Each model is compared with its flat block by ``make check-model``, which
+times both with the functional constraints of the level at every port and
+corner. The flat block reads the same SPEF that the model was written from,
+so the comparison judges the model alone. Every port must agree within
+5 ps, and the check fails on ``rst_n`` of the top for the reason above,
+which is listed as a known miss of the release.

@@ -30,6 +30,8 @@ LANE_VIEWS       := $(LANE_PLACE)/cmp_lane.lef $(LANE_PLACE)/cmp_lane_SS.lib \
                     $(LANE_PLACE)/cmp_lane_FF.lib
 LANE_FINAL_VIEWS := $(LANE_FINAL)/cmp_lane.lef $(LANE_FINAL)/cmp_lane_SS.lib \
                     $(LANE_FINAL)/cmp_lane_TT.lib $(LANE_FINAL)/cmp_lane_FF.lib
+TOP_FINAL_VIEWS  := $(TOP_FINAL)/kotare_cmp.lef $(TOP_FINAL)/kotare_cmp_SS.lib \
+                    $(TOP_FINAL)/kotare_cmp_TT.lib $(TOP_FINAL)/kotare_cmp_FF.lib
 
 NETLIST_cmp_lane   = $(LANE_NETLIST)
 NETLIST_kotare_cmp = $(TOP_NETLIST)
@@ -253,7 +255,7 @@ $(LANE_FINAL)/cmp_lane_%.lib: $(LANE_FINAL)/view_%.sha | $(LANE_FINAL)/cmp_lane.
 .SECONDARY: $(foreach view,abstract SS TT FF,$(LANE_FINAL)/view_$(view).sha)
 
 # ----------------------------------------------------------------------------
-# Top final database and GDS
+# Top final database, GDS and views
 # ----------------------------------------------------------------------------
 
 $(TOP_FINAL)/kotare_cmp.odb $(TOP_FINAL)/kotare_cmp.def $(TOP_FINAL)/kotare_cmp.v \
@@ -282,6 +284,20 @@ $(TOP_FINAL)/kotare_cmp.gds: $(TOP_FINAL)/gds.sha | $(TOP_FINAL)/kotare_cmp.def
 	@grep '^gds:' $(@D)/logs/gds.log
 
 .SECONDARY: $(LANE_FINAL)/gds.sha $(TOP_FINAL)/gds.sha
+
+# The aggregator places the top as a block, from the same kinds of view as
+# the lane, each written in a session of its own.
+$(TOP_FINAL)/view_%.sha: FORCE $(TECH) $(TOP_FINAL)/finish.sha
+	$(call stage_stamp,flow/top_views.tcl $(PLACE_SETTINGS) constraints/kotare_cmp.func.sdc \
+	    $(TOP_FINAL)/finish.sha)
+
+$(TOP_FINAL)/kotare_cmp.lef: $(TOP_FINAL)/view_abstract.sha | $(TOP_FINAL)/kotare_cmp.odb
+	$(call layout_stage,kotare_cmp,flow/top_views.tcl,$(TOP_FINAL),view_abstract,VIEW=abstract)
+
+$(TOP_FINAL)/kotare_cmp_%.lib: $(TOP_FINAL)/view_%.sha | $(TOP_FINAL)/kotare_cmp.odb
+	$(call layout_stage,kotare_cmp,flow/top_views.tcl,$(TOP_FINAL),view_$*,VIEW=$*)
+
+.SECONDARY: $(foreach view,abstract SS TT FF,$(TOP_FINAL)/view_$(view).sha)
 
 # ----------------------------------------------------------------------------
 # Lane sign-off
@@ -315,13 +331,13 @@ top-signoff: $(TOP_FINAL)/kotare_cmp.def $(TOP_FINAL)/kotare_cmp.gds
 # Hand-off views
 # ----------------------------------------------------------------------------
 
-# A release folder for each level: GDS, netlist, extraction and each mode's
-# constraints, with the lane's abstract and timing views. ASAP7 has one set
-# of RC rules, so one SPEF serves every corner.
+# A release folder for each level: GDS, netlist, extraction, each mode's
+# constraints, the abstract and the timing views. ASAP7 has one set of RC
+# rules, so one SPEF serves every corner.
 HANDOFF := build/handoff
 
 handoff_files_cmp_lane   = $(addprefix $(LANE_FINAL)/,cmp_lane.gds cmp_lane.v cmp_lane.spef) $(LANE_FINAL_VIEWS)
-handoff_files_kotare_cmp = $(addprefix $(TOP_FINAL)/,kotare_cmp.gds kotare_cmp.v kotare_cmp.spef)
+handoff_files_kotare_cmp = $(addprefix $(TOP_FINAL)/,kotare_cmp.gds kotare_cmp.v kotare_cmp.spef) $(TOP_FINAL_VIEWS)
 
 handoff-cmp_lane: lane-final
 handoff-kotare_cmp: top-final
@@ -415,7 +431,7 @@ check-floorplan-top: $(TOP_PLACE)/8_placed.def $(LANE_FINAL)/cmp_lane.lef
 
 .PHONY: lane-size lane-place lane-timing lane-views lane-cts lane-route lane-final lane-gds \
         lane-final-views lane-signoff-timing lane-signoff lane-picture top-place top-timing place \
-        top-cts top-route top-final top-gds top-signoff-timing top-signoff top-picture doc-images handoff \
+        top-cts top-route top-final top-gds top-final-views top-signoff-timing top-signoff top-picture doc-images handoff \
         pictures check-floorplan check-floorplan-lane check-floorplan-top check-floorplan-demo
 
 lane-size: $(LANE_PLACE)/reports/outline.rpt
@@ -450,7 +466,9 @@ top-route: $(TOP_ROUTE)/3_detail.odb
 
 top-gds: $(TOP_FINAL)/kotare_cmp.gds
 
-top-final: top-gds
+top-final-views: $(TOP_FINAL_VIEWS)
+
+top-final: top-gds top-final-views
 
 top-picture: $(PICTURES)/kotare_cmp_routed.png
 

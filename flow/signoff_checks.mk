@@ -308,6 +308,62 @@ check-flat-lane: $(RC_DIR)/cmp_lane.spef
 	@$(call check_env,flat,lane) FLAT_RESULTS="$(call flat_results,$(FLAT_DIR)/cmp_lane_shell)" tclsh scripts/check_flat.tcl
 
 # ----------------------------------------------------------------------------
+# Timing models against flat timing
+# ----------------------------------------------------------------------------
+
+# A level's timing model, in a one-instance shell, and its flat netlist are
+# timed at each corner with the same functional constraints, whose port
+# budgets are set to zero. Every port's setup and hold slack must then agree
+# within the tolerance. The flat block reads the extraction that the model
+# was written from, so only the model itself is judged.
+#
+# The block is closed with 30 ps of setup and 8 ps of hold uncertainty. A
+# model error of 5 ps stays inside the hold uncertainty, so an optimistic
+# model cannot take all of the hold margin at a port, and it is a sixth of
+# the setup uncertainty. A pessimistic error misleads the chip's budgets as
+# well, so the tolerance holds both ways.
+MODEL_DIR          := $(CHECKS_DIR)/model
+MODEL_CORNERS      := SS TT FF
+MODEL_TOLERANCE_PS := 5
+
+MODEL_NETLISTS_lane := $(call final_file,lane,v)
+MODEL_NETLISTS_top  := $(call final_file,top,v) $(call final_file,lane,v)
+MODEL_SPEFS_lane     = - $(call final_file,lane,spef)
+MODEL_SPEFS_top      = - $(call final_file,top,spef) \
+                       $(foreach lane,$(LANE_INSTANCES),$(lane) $(call final_file,lane,spef))
+
+# $(call port_session,LEVEL,OUT,TOP,NETLISTS,CORNER,VARIABLES) writes OUT.tsv.
+port_session = PORT_TOP=$(strip $(3)) PORT_NETLISTS="$(strip $(4))" PORT_CORNER=$(strip $(5)) \
+               PORT_SDC=constraints/$(LEVEL_$(1)).func.sdc PORT_OUT=$(strip $(2)).tsv $(6) \
+               $(PNR) scripts/port_timing.tcl > $(strip $(2)).log 2>&1 \
+               || { tail -n 20 $(strip $(2)).log; exit 1; }
+
+# $(call model_sessions,LEVEL,DIR,LIB_DIR) times, at each corner, the flat
+# block and a shell around the model from LIB_DIR.
+model_shell    = $(2)/$(LEVEL_$(1))_shell.v
+model_results  = $(foreach corner,$(MODEL_CORNERS),$(corner) $(2)/model_$(corner).tsv $(2)/flat_$(corner).tsv)
+model_env      = $(call check_env,model,$(1)) MODEL_TOLERANCE_PS=$(MODEL_TOLERANCE_PS) MODEL_LISTED=$(CHECK_LISTED)
+model_sessions = tclsh scripts/partition_shell.tcl $(call final_file,$(1),v) $(LEVEL_$(1)) u_block \
+                     $(call model_shell,$(1),$(2)) > /dev/null; \
+                 $(foreach corner,$(MODEL_CORNERS), \
+                     $(call port_session,$(1),$(2)/flat_$(corner),$(LEVEL_$(1)),$(MODEL_NETLISTS_$(1)),$(corner), \
+                         PORT_SPEFS="$(MODEL_SPEFS_$(1))"); \
+                     $(call port_session,$(1),$(2)/model_$(corner),$(LEVEL_$(1))_shell, \
+                         $(call model_shell,$(1),$(2)),$(corner),PORT_MODEL=$(3)/$(LEVEL_$(1))_$(corner).lib);)
+
+check-model-lane: $(LANE_FINAL_VIEWS)
+check-model-top: $(TOP_FINAL_VIEWS)
+
+check-model-%:
+	@rm -rf $(MODEL_DIR)/$(LEVEL_$*)
+	@mkdir -p $(MODEL_DIR)/$(LEVEL_$*)
+	@$(call model_sessions,$*,$(MODEL_DIR)/$(LEVEL_$*),build/$(LEVEL_$*)/final)
+	@$(call model_env,$*) MODEL_RESULTS="$(call model_results,$*,$(MODEL_DIR)/$(LEVEL_$*))" \
+	    tclsh scripts/check_model.tcl
+
+check-model: check-model-lane check-model-top
+
+# ----------------------------------------------------------------------------
 # Failure demonstrations
 # ----------------------------------------------------------------------------
 
@@ -484,8 +540,38 @@ check-flat-demo: $(RC_DIR)/cmp_lane.spef
 	@grep '^FAIL ' $(FLAT_DEMO)/bare.log
 	@echo "check-flat-demo: failed on the fast clock and on the missing parasitics, as it must"
 
+# The clock-to-output arcs of page_valid in the top's slow model are made
+# 5% slower, and the other corners stay as written. The top also misses at
+# rst_n on every corner, so the demonstration looks for page_valid by name.
+MODEL_DEMO := $(DEMO_DIR)/model
+
+check-model-demo:
+	@rm -rf $(MODEL_DEMO)
+	@mkdir -p $(MODEL_DEMO)/views
+	@cp $(TOP_FINAL)/kotare_cmp_TT.lib $(TOP_FINAL)/kotare_cmp_FF.lib $(MODEL_DEMO)/views/
+	@awk '/^ *pin\("/ { port = ($$0 ~ /pin\("page_valid"\)/) } \
+	    /^ *(cell_rise|cell_fall)\(/ { delay = 1 } \
+	    /^ *(rise_transition|fall_transition)\(/ { delay = 0 } \
+	    port && delay && /^ *(values\()?"/ { rest = $$0; line = ""; \
+	        while (match(rest, /-?[0-9]+(\.[0-9]+)?/)) { \
+	            line = line substr(rest, 1, RSTART - 1) sprintf("%.2f", substr(rest, RSTART, RLENGTH) * 1.05); \
+	            rest = substr(rest, RSTART + RLENGTH) } \
+	        $$0 = line rest } \
+	    { print }' $(TOP_FINAL)/kotare_cmp_SS.lib > $(MODEL_DEMO)/views/kotare_cmp_SS.lib
+	@! cmp -s $(TOP_FINAL)/kotare_cmp_SS.lib $(MODEL_DEMO)/views/kotare_cmp_SS.lib \
+	    || { echo "demo: the slow model is unchanged"; exit 1; }
+	@$(call model_sessions,top,$(MODEL_DEMO),$(MODEL_DEMO)/views)
+	@$(call expect_failure,$(MODEL_DEMO)/check.log, \
+	    $(call model_env,top) CHECK_REPORT=$(MODEL_DEMO)/check.rpt \
+	    MODEL_RESULTS="$(call model_results,top,$(MODEL_DEMO))" tclsh scripts/check_model.tcl)
+	@$(call expect_message,$(MODEL_DEMO)/check.log,SS: output page_valid setup slack)
+	@! grep -q '[TF][TF]: output page_valid' $(MODEL_DEMO)/check.log \
+	    || { echo "demo: an unchanged corner failed at page_valid"; exit 1; }
+	@grep '^FAIL .*page_valid' $(MODEL_DEMO)/check.log
+	@echo "check-model-demo: failed on the slower page_valid arcs at SS alone, as it must"
+
 SIGNOFF_DEMOS := check-margins-demo check-vt-demo check-cells-demo check-utilization-demo check-clock-demo \
-                 check-rc-demo check-correlation-demo check-flat-demo
+                 check-rc-demo check-correlation-demo check-flat-demo check-model-demo
 
 signoff-checks-demo: $(SIGNOFF_DEMOS)
 
@@ -497,11 +583,11 @@ SIGNOFF_CHECKS := check-margins check-vt check-cells check-utilization check-clo
 
 $(SIGNOFF_CHECKS): %: %-lane %-top
 
-signoff-checks-lane: $(addsuffix -lane,$(SIGNOFF_CHECKS)) check-flat-lane
+signoff-checks-lane: $(addsuffix -lane,$(SIGNOFF_CHECKS)) check-flat-lane check-model-lane
 
-signoff-checks-top: $(addsuffix -top,$(SIGNOFF_CHECKS)) check-flat
+signoff-checks-top: $(addsuffix -top,$(SIGNOFF_CHECKS)) check-flat check-model-top
 
 signoff-checks: signoff-checks-lane signoff-checks-top
 
-.PHONY: $(SIGNOFF_CHECKS) $(SIGNOFF_DEMOS) check-flat check-flat-lane fit-layer-rc extract-lane extract-top \
+.PHONY: $(SIGNOFF_CHECKS) $(SIGNOFF_DEMOS) check-flat check-flat-lane check-model fit-layer-rc extract-lane extract-top \
         signoff-checks signoff-checks-lane signoff-checks-top signoff-checks-demo
