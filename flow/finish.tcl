@@ -7,10 +7,10 @@ source flow/common.tcl
 source flow/config/$design.tcl
 source flow/stages.tcl
 
-set route_dir build/$design/route
+set eco_dir   build/$design/eco
 set final_dir build/$design/final
 set ::clock_tree_built 1
-open_corner_stage $route_dir 3_detail
+open_corner_stage $eco_dir 1_eco
 
 # ----------------------------------------------------------------------------
 # Fill

@@ -6,10 +6,12 @@
 LANE_PLACE := build/cmp_lane/place
 LANE_CTS   := build/cmp_lane/cts
 LANE_ROUTE := build/cmp_lane/route
+LANE_ECO   := build/cmp_lane/eco
 LANE_FINAL := build/cmp_lane/final
 TOP_PLACE  := build/kotare_cmp/place
 TOP_CTS    := build/kotare_cmp/cts
 TOP_ROUTE  := build/kotare_cmp/route
+TOP_ECO    := build/kotare_cmp/eco
 TOP_FINAL  := build/kotare_cmp/final
 PICTURES   := build/pictures
 
@@ -180,7 +182,7 @@ build/%/place/reports/timing.rpt: build/%/place/9_timing.sha | build/%/place/8_p
             $(foreach corner,SS FF,$(LANE_PLACE)/timing_view_$(corner).sha)
 
 # ----------------------------------------------------------------------------
-# Clock tree and routing, both levels
+# Clock tree, routing and repair after routing, both levels
 # ----------------------------------------------------------------------------
 
 build/%/cts/1_cts.sha: FORCE $(TECH) build/%/place/8_placed.sha
@@ -203,21 +205,31 @@ build/%/route/3_detail.sha: FORCE $(TECH) build/%/route/2_global.sha
 build/%/route/3_detail.odb: build/%/route/3_detail.sha | build/%/route/2_global.odb
 	$(call layout_stage,$*,flow/detail_route.tcl,$(@D),3_detail)
 
-build/%/final/finish.sha: FORCE $(TECH) build/%/route/3_detail.sha
-	$(call stage_stamp,flow/finish.tcl $(SETTINGS_$*) build/$*/route/3_detail.sha)
+# The repair stage copies the routed database unchanged when nothing fails,
+# so the final layout then stays as routed.
+build/%/eco/1_eco.sha: FORCE $(TECH) build/%/route/3_detail.sha
+	$(call stage_stamp,flow/eco.tcl flow/config/eco.tcl $(SETTINGS_$*) build/$*/route/3_detail.sha)
+
+build/%/eco/1_eco.odb build/%/eco/1_eco.def: build/%/eco/1_eco.sha | build/%/route/3_detail.odb
+	@rm -f $(@D)/logs/usage.txt
+	$(call layout_stage,$*,flow/eco.tcl,$(@D),1_eco)
+
+build/%/final/finish.sha: FORCE $(TECH) build/%/eco/1_eco.sha
+	$(call stage_stamp,flow/finish.tcl $(SETTINGS_$*) build/$*/eco/1_eco.sha)
 
 .SECONDARY: $(foreach level,cmp_lane kotare_cmp, \
                 build/$(level)/cts/1_cts.sha build/$(level)/route/2_global.sha \
-                build/$(level)/route/3_detail.sha build/$(level)/final/finish.sha \
-                build/$(level)/cts/1_cts.odb build/$(level)/route/2_global.odb \
-                build/$(level)/route/3_detail.odb)
+                build/$(level)/route/3_detail.sha build/$(level)/eco/1_eco.sha \
+                build/$(level)/final/finish.sha build/$(level)/cts/1_cts.odb \
+                build/$(level)/route/2_global.odb build/$(level)/route/3_detail.odb \
+                build/$(level)/eco/1_eco.odb build/$(level)/eco/1_eco.def)
 
 # ----------------------------------------------------------------------------
 # Lane final database, GDS and views
 # ----------------------------------------------------------------------------
 
 $(LANE_FINAL)/cmp_lane.odb $(LANE_FINAL)/cmp_lane.def $(LANE_FINAL)/cmp_lane.v \
-$(LANE_FINAL)/cmp_lane.spef &: $(LANE_FINAL)/finish.sha | $(LANE_ROUTE)/3_detail.odb
+$(LANE_FINAL)/cmp_lane.spef &: $(LANE_FINAL)/finish.sha | $(LANE_ECO)/1_eco.odb
 	@rm -f $(LANE_FINAL)/logs/usage.txt
 	$(call layout_stage,cmp_lane,flow/finish.tcl,$(LANE_FINAL),4_final)
 
@@ -259,7 +271,7 @@ $(LANE_FINAL)/cmp_lane_%.lib: $(LANE_FINAL)/view_%.sha | $(LANE_FINAL)/cmp_lane.
 # ----------------------------------------------------------------------------
 
 $(TOP_FINAL)/kotare_cmp.odb $(TOP_FINAL)/kotare_cmp.def $(TOP_FINAL)/kotare_cmp.v \
-$(TOP_FINAL)/kotare_cmp.spef &: $(TOP_FINAL)/finish.sha | $(TOP_ROUTE)/3_detail.odb
+$(TOP_FINAL)/kotare_cmp.spef &: $(TOP_FINAL)/finish.sha | $(TOP_ECO)/1_eco.odb
 	@rm -f $(TOP_FINAL)/logs/usage.txt
 	$(call layout_stage,kotare_cmp,flow/finish.tcl,$(TOP_FINAL),4_final)
 
@@ -355,6 +367,32 @@ handoff-%:
 handoff: handoff-cmp_lane handoff-kotare_cmp
 
 # ----------------------------------------------------------------------------
+# Repair demonstration
+# ----------------------------------------------------------------------------
+
+# A copy of the routed lane gets one setup path and one hold path broken by
+# cell swaps and a removed hold buffer, and is routed again. The repair
+# stage must find both failures on it and repair them, or the target fails.
+ECO_DEMO       := build/eco-demo
+ECO_DEMO_BREAK := BREAK_DIR=$(ECO_DEMO)/broken BREAK_SETUP_PS=-30 BREAK_HOLD_PS=-5
+ECO_DEMO_STAGE := ECO_FROM=$(ECO_DEMO)/broken ECO_DIR=$(ECO_DEMO)/eco
+
+eco-demo: $(LANE_ROUTE)/3_detail.odb
+	@rm -rf $(ECO_DEMO)
+	$(call layout_stage,cmp_lane,scripts/eco_break.tcl,$(ECO_DEMO)/broken,break,$(ECO_DEMO_BREAK))
+	@sed -n '2,$$p' $(ECO_DEMO)/broken/reports/break.rpt
+	$(call layout_stage,cmp_lane,flow/eco.tcl,$(ECO_DEMO)/eco,1_eco,$(ECO_DEMO_STAGE))
+	@sed -n '2,$$p' $(ECO_DEMO)/eco/reports/1_eco.rpt
+	@awk '$$1 == "result" { result = $$2 } \
+	      $$1 == "setup_wns_ss_ps" { setup = $$2 } \
+	      $$1 == "hold_wns_ff_ps" { hold = $$2 } \
+	      $$1 == "router_violations" { drc = $$2 } \
+	      END { exit !(result == "repaired" && setup < 0 && hold < 0 && drc == 0) }' \
+	    $(ECO_DEMO)/eco/reports/1_eco.rpt \
+	    || { echo "eco-demo: the repair stage did not find and repair both failures"; exit 1; }
+	@echo "eco-demo: setup and hold failed on the broken copy and were repaired"
+
+# ----------------------------------------------------------------------------
 # Pictures
 # ----------------------------------------------------------------------------
 
@@ -429,10 +467,11 @@ check-floorplan-top: $(TOP_PLACE)/8_placed.def $(LANE_FINAL)/cmp_lane.lef
 # Targets
 # ----------------------------------------------------------------------------
 
-.PHONY: lane-size lane-place lane-timing lane-views lane-cts lane-route lane-final lane-gds \
+.PHONY: lane-size lane-place lane-timing lane-views lane-cts lane-route lane-eco lane-final lane-gds \
         lane-final-views lane-signoff-timing lane-signoff lane-picture top-place top-timing place \
-        top-cts top-route top-final top-gds top-final-views top-signoff-timing top-signoff top-picture doc-images handoff \
-        pictures check-floorplan check-floorplan-lane check-floorplan-top check-floorplan-demo
+        top-cts top-route top-eco top-final top-gds top-final-views top-signoff-timing top-signoff top-picture \
+        doc-images handoff pictures check-floorplan check-floorplan-lane check-floorplan-top check-floorplan-demo \
+        eco-demo
 
 lane-size: $(LANE_PLACE)/reports/outline.rpt
 
@@ -445,6 +484,8 @@ lane-views: $(LANE_VIEWS)
 lane-cts: $(LANE_CTS)/1_cts.odb
 
 lane-route: $(LANE_ROUTE)/3_detail.odb
+
+lane-eco: $(LANE_ECO)/1_eco.odb
 
 lane-gds: $(LANE_FINAL)/cmp_lane.gds
 
@@ -463,6 +504,8 @@ place: lane-timing top-timing
 top-cts: $(TOP_CTS)/1_cts.odb
 
 top-route: $(TOP_ROUTE)/3_detail.odb
+
+top-eco: $(TOP_ECO)/1_eco.odb
 
 top-gds: $(TOP_FINAL)/kotare_cmp.gds
 

@@ -80,7 +80,8 @@ cells_env = $(call check_env,cell-use,$(1)) CELLS_GATE_INSTANCE=$(CELLS_GATE_INS
             CELLS_SDC=constraints/$(LEVEL_$(1)).func.sdc \
             CELLS_SWAP_DEF=$(call stage_db,$(1),place/4_taps.def) \
             CELLS_PLACED_DEF=$(call stage_db,$(1),place/8_placed.def) \
-            CELLS_REPAIR_DEFS="1_cts $(call stage_db,$(1),cts/1_cts.def) 2_global $(call stage_db,$(1),route/2_global.def)"
+            CELLS_REPAIR_DEFS="1_cts $(call stage_db,$(1),cts/1_cts.def) 2_global $(call stage_db,$(1),route/2_global.def) \
+                               1_eco $(call stage_db,$(1),eco/1_eco.def)"
 
 check-cells-%:
 	@mkdir -p $(CHECKS_DIR)/cell-use
