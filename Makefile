@@ -85,6 +85,7 @@ PHYSICAL_TARGETS ?=
 -include flow/physical.mk
 -include flow/checks.mk
 -include flow/signoff_checks.mk
+-include flow/rc_study.mk
 -include flow/integration.mk
 
 # ----------------------------------------------------------------------------
