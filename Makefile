@@ -13,6 +13,7 @@ include tools/tools.mk
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 SIGNOFF      ?= signoff
 SIGNOFF_JOBS ?= 4
+SIGNOFF_FLAGS ?=
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -155,7 +156,7 @@ build/signoff-early-kotare_cmp/report.json: $(TOP_EARLY_INPUT) FORCE
 # Targets
 # ----------------------------------------------------------------------------
 
-.PHONY: all tech synth synth-lane synth-top eq-lane count early early-lane early-top signoff FORCE
+.PHONY: all tech synth synth-lane synth-top eq-lane count early early-lane early-top signoff release FORCE
 
 all: tech synth count $(PHYSICAL_TARGETS)
 
@@ -189,5 +190,13 @@ signoff: all
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every part passed"
+
+# Release: the release run with sign-off's release bars, then the hand-off
+# folders and the flow kit, built even when a part of the run failed.
+release:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release || status=1; \
+	$(MAKE) --no-print-directory handoff flow-kit || status=1; \
+	exit $$status
 
 FORCE:

@@ -324,7 +324,7 @@ lane-signoff-timing: $(LANE_FINAL)/cmp_lane.def $(LANE_FINAL)/cmp_lane.gds
 # The whole runs go to sign-off's own folder, where the top's check of the
 # levels below it looks for the lane's verdict.
 lane-signoff: $(LANE_FINAL)/cmp_lane.def $(LANE_FINAL)/cmp_lane.gds
-	$(SIGNOFF) run signoff/cmp_lane.toml -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/cmp_lane.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # ----------------------------------------------------------------------------
 # Top sign-off
@@ -337,7 +337,7 @@ top-signoff-timing: $(TOP_FINAL)/kotare_cmp.def $(TOP_FINAL)/kotare_cmp.gds
 	    --out build/signoff-top-timing
 
 top-signoff: $(TOP_FINAL)/kotare_cmp.def $(TOP_FINAL)/kotare_cmp.gds
-	$(SIGNOFF) run signoff/kotare_cmp.toml -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/kotare_cmp.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # ----------------------------------------------------------------------------
 # Hand-off views

@@ -37,8 +37,11 @@ set chain_band             2.160
 # Scan enable tree
 # ----------------------------------------------------------------------------
 
+# The layout tool reads the slew at the far loads of a long net well below
+# sign-off (221 against 329 ps on a 16-load net of the top), so no repair
+# catches a slow enable net. Eight loads keep each net short.
 set scan_enable_buffer     BUFx4_ASAP7_75t_R
-set scan_enable_fanout     16
+set scan_enable_fanout     8
 
 # The first stage of every two-stage synchronizer carries this register
 # name. A chain never ends on one, because its output would then reach a
