@@ -414,15 +414,15 @@ check-vt-demo:
 	@grep '^FAIL ' $(DEMO_DIR)/vt/check.log
 	@echo "check-vt-demo: failed on an SLVT netlist, as it must"
 
-# A clock root buffer turns SLVT, a data buffer turns into a delay cell
+# The first clock buffer turns SLVT, a data buffer turns into a delay cell
 # outside hold repair, and an inverter takes a don't-use master.
 check-cells-demo:
 	@rm -rf $(DEMO_DIR)/cells
 	@mkdir -p $(DEMO_DIR)/cells
-	@sed -e 's/^\( *- clkbuf_0__04205_ \)BUFx12f_ASAP7_75t_R /\1BUFx12f_ASAP7_75t_SL /' \
-	     -e 's/^\( *- fanout2029 \)BUFx2_ASAP7_75t_R /\1HB1xp67_ASAP7_75t_R /' \
-	     -e 's/^\( *- _19935_ \)INVx1_ASAP7_75t_R /\1INVxp33_ASAP7_75t_R /' \
-	     $(call final_file,lane,def) > $(DEMO_DIR)/cells/cmp_lane.def
+	@awk '!clock && /^ *- clkbuf_[^ ]* BUFx[0-9a-z]*_ASAP7_75t_R / { sub(/_ASAP7_75t_R /, "_ASAP7_75t_SL "); clock = 1 } \
+	      !delay && /^ *- (fanout|rebuffer)[0-9]+ BUFx2_ASAP7_75t_[RL] / { sub(/BUFx2_ASAP7_75t_[RL] /, "HB1xp67_ASAP7_75t_R "); delay = 1 } \
+	      !barred && /^ *- _[0-9]+_ INVx1_ASAP7_75t_[RL] / { sub(/INVx1_ASAP7_75t_[RL] /, "INVxp33_ASAP7_75t_R "); barred = 1 } \
+	      { print }' $(call final_file,lane,def) > $(DEMO_DIR)/cells/cmp_lane.def
 	@$(call expect_failure,$(DEMO_DIR)/cells/check.log, \
 	    $(call cells_env,lane) CHECK_REPORT=$(DEMO_DIR)/cells/check.rpt CELLS_DEF=$(DEMO_DIR)/cells/cmp_lane.def \
 	    $(PNR) scripts/check_cells.tcl)
