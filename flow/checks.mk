@@ -212,3 +212,158 @@ check-latency-demo: $(SIM_CELLS)
 	@echo "check-latency-demo: the run failed on a 12-cycle bound, as it must"
 
 .PHONY: bench check-latency check-latency-demo
+
+# ----------------------------------------------------------------------------
+# Lane bench
+# ----------------------------------------------------------------------------
+
+# The lane bench drives one lane at its ports and checks its link to the
+# page merger against the interface specification. The gate watch, bound
+# into the lane, checks that the engine and packer clocks stop while their
+# groups are idle. A run passes when the simulator ends without an error,
+# the bench passes and the watch has checked idle cycles.
+LANE_BENCH_DIR   := $(CHECKS_DIR)/lane-bench
+LANE_BENCH_FILES := tb/cmp_model_pkg.sv tb/cmp_bench_pkg.sv tb/cmp_gate_watch.sv tb/cmp_lane_tb.sv
+LANE_BENCH_SEEDS ?= 1 2 3 21
+
+# $(call lane_bench,DIR,RTL_FILES,SEED) runs the link test in DIR.
+lane_bench = $(call sim_rtl,$(1),cmp_lane_tb,,$(SIM_CELLS), \
+             $(LANE_MACRO_MODELS) $(2) $(LANE_BENCH_FILES),$(1)/link-$(3).log,+test=link +seed=$(3) +period_ns=1.0)
+
+# $(call lane_bench_verdict,LOG) fails unless the run passed and was watched.
+lane_bench_verdict = grep -q '^BENCH PASS' $(1) && ! grep -q 'BENCH FAIL' $(1) \
+                     && grep -q 'gate watch .*: [1-9][0-9]* idle cycles checked, edges while idle: engine 0 0, engine 1 0, packer 0$$' $(1)
+
+bench-lane: $(SIM_CELLS)
+	@rm -rf $(LANE_BENCH_DIR)
+	@mkdir -p $(LANE_BENCH_DIR)
+	@failed=0; for seed in $(LANE_BENCH_SEEDS); do \
+	    log=$(LANE_BENCH_DIR)/link-$$seed.log; \
+	    if $(call lane_bench,$(LANE_BENCH_DIR),$(LANE_FILES),$$seed) && $(call lane_bench_verdict,$$log); then \
+	        echo "pass  link seed $$seed:$$(grep '^run ' $$log | cut -d: -f2 | paste -sd ',')"; \
+	    else \
+	        echo "FAIL  link seed $$seed"; tail -n 5 $$log; failed=1; \
+	    fi; \
+	done; exit $$failed
+
+# Each patch breaks one rule that the lane bench checks, and the run must
+# fail with the message of that rule.
+LANE_DEMO_DIR   := $(CHECKS_DIR)/lane-demo
+LANE_DEMO_CASES := packer_gate_open:packer-clock-runs engine_gate_open:engine-0-clock-runs \
+                   partial_pending_kept:holds-no-new-bits empty_pair_pending:holds-no-new-bits \
+                   partial_wait_short:under-13 partial_wait_long:not-on-the-link
+
+check-lane-demo: $(SIM_CELLS)
+	@rm -rf $(LANE_DEMO_DIR)
+	@failed=0; for entry in $(LANE_DEMO_CASES); do \
+	    name=$${entry%%:*}; says=$$(echo $${entry#*:} | tr '-' ' '); dir=$(LANE_DEMO_DIR)/$$name; \
+	    mkdir -p $$dir; cp -r rtl $$dir/rtl; \
+	    patch -s -d $$dir -p1 < tests/cases/$$name.patch; \
+	    if $(call lane_bench,$$dir,$(addprefix $$dir/,$(LANE_FILES)),1) && $(call lane_bench_verdict,$$dir/link-1.log); then \
+	        echo "the lane bench passed $$name"; failed=1; \
+	    elif grep -q "$$says" $$dir/link-1.log; then \
+	        echo "$$name: $$(grep -m 1 -o "[a-z][^:]*: [^:]*$$says.*" $$dir/link-1.log | cut -c 1-150)"; \
+	    else \
+	        echo "$$name: the run failed without '$$says'"; tail -n 5 $$dir/link-1.log; failed=1; \
+	    fi; \
+	done; \
+	if [ $$failed -ne 0 ]; then exit 1; fi; \
+	echo "check-lane-demo: every patched lane failed, as it must"
+
+# The twelve runs of the top-level bench again, with the gate watch bound
+# into all four lanes.
+GATE_BENCH_DIR   := $(CHECKS_DIR)/bench-gates
+GATE_BENCH_FILES := tb/cmp_model_pkg.sv tb/cmp_bench_pkg.sv tb/cmp_gate_watch.sv tb/kotare_cmp_tb.sv
+
+bench-gates: $(SIM_CELLS)
+	@rm -rf $(GATE_BENCH_DIR)
+	@mkdir -p $(GATE_BENCH_DIR)
+	@cp -r tests $(GATE_BENCH_DIR)/tests
+	@failed=0; for run in $(BENCH_RUNS); do \
+	    log=$(GATE_BENCH_DIR)/$${run//[+=]/}.log; \
+	    plusargs=$$(echo $$run | tr ',' ' '); \
+	    if $(call sim_rtl,$(GATE_BENCH_DIR),kotare_cmp_tb,,$(SIM_CELLS), \
+	            $(TOP_MACRO_MODELS) $(TOP_FILES) $(GATE_BENCH_FILES),$$log,$$plusargs +period_ns=1.0) \
+	        && grep -q '^BENCH PASS' $$log \
+	        && [ "$$(grep -c 'gate watch .*: [1-9][0-9]* idle cycles checked, edges while idle: engine 0 0, engine 1 0, packer 0$$' $$log)" = 4 ]; then \
+	        echo "pass  $$run"; \
+	    else \
+	        echo "FAIL  $$run"; tail -n 6 $$log; failed=1; \
+	    fi; \
+	done; exit $$failed
+
+.PHONY: bench-lane check-lane-demo bench-gates
+
+# ----------------------------------------------------------------------------
+# Formal properties
+# ----------------------------------------------------------------------------
+
+# pointer_first_code: the lane bit pointer never fills a page before a code
+# has begun in it, for codes of the specification's lengths.
+# valid_reset: the reset of the object packer's valid flag changes nothing
+# that the lane reads, for resets of at least two cycles.
+FORMAL_DIR    := build/formal
+FORMAL_PROOFS := pointer_first_code valid_reset
+
+check-formal:
+	@mkdir -p $(FORMAL_DIR)
+	@failed=0; for proof in $(FORMAL_PROOFS); do \
+	    rm -rf $(FORMAL_DIR)/$$proof; \
+	    sby -f -d $(FORMAL_DIR)/$$proof tests/formal/$$proof.sby > $(FORMAL_DIR)/$$proof.log 2>&1 || true; \
+	    if grep -q 'DONE (PASS' $(FORMAL_DIR)/$$proof.log; then echo "pass  $$proof"; \
+	    else echo "FAIL  $$proof"; tail -n 8 $(FORMAL_DIR)/$$proof.log; failed=1; fi; \
+	done; exit $$failed
+
+# Each proof must fail once its bound is loosened: object codes of up to
+# 226 bits, and resets of one cycle.
+FORMAL_DEMOS := pointer_first_code:cmp_pointer_props:s/OBJECT.=.106/OBJECT=226/:full_after_first \
+                valid_reset:cmp_valid_reset_props:s/RESET_MIN.=.2/RESET_MIN=1/:flags_alike
+
+check-formal-demo:
+	@rm -rf $(FORMAL_DIR)/demo
+	@failed=0; for entry in $(FORMAL_DEMOS); do \
+	    IFS=: read -r proof props edit says <<< "$$entry"; dir=$(FORMAL_DIR)/demo/$$proof; \
+	    mkdir -p $$dir; \
+	    sed "$$edit" tests/formal/$$props.sv > $$dir/$$props.sv; \
+	    sed "s#tests/formal/$$props.sv#$$dir/$$props.sv#" tests/formal/$$proof.sby > $$dir/$$proof.sby; \
+	    if cmp -s tests/formal/$$props.sv $$dir/$$props.sv; then echo "$$proof: the edit changed nothing"; failed=1; continue; fi; \
+	    sby -f -d $$dir/run $$dir/$$proof.sby > $$dir/run.log 2>&1 || true; \
+	    if grep -q "failed assertion .*$$says" $$dir/run.log; then \
+	        echo "$$proof: $$(grep -m 1 'failed assertion' $$dir/run.log | sed 's/^.*summary: *//')"; \
+	    else echo "$$proof: the loosened proof did not fail on $$says"; tail -n 5 $$dir/run.log; failed=1; fi; \
+	done; \
+	if [ $$failed -ne 0 ]; then exit 1; fi; \
+	echo "check-formal-demo: every loosened proof failed, as it must"
+
+.PHONY: check-formal check-formal-demo
+
+# ----------------------------------------------------------------------------
+# Equivalence of patched lanes
+# ----------------------------------------------------------------------------
+
+# Each patch changes the lane in a way that the specification allows no
+# input to see. The valid flag patch holds only for resets of the specified
+# length, so its check holds every reset for four cycles, and the
+# demonstration runs it without the hold and must find the difference. The
+# equivalence check finds no register relation for either patch within its
+# budget, so both checks end without an answer and the formal properties
+# above stand in for them.
+EQ_PATCH_DIR := build/eq/patched
+
+$(EQ_PATCH_DIR)/files.txt: FORCE
+	@mkdir -p $(@D)
+	@printf '%s\n' $(LANE_FILES) > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+
+eq-patches: $(TECH) $(EQ_PATCH_DIR)/files.txt
+	$(EQ_PATCH_RUN) tests/cases/header_first_kept.patch $(EQ_PATCH_DIR)/files.txt $(EQ_PATCH_DIR)/header_first_kept
+	$(EQ_PATCH_RUN) tests/cases/packed_valid_no_reset.patch $(EQ_PATCH_DIR)/files.txt $(EQ_PATCH_DIR)/packed_valid_no_reset 4
+
+# The patch script ends with 1 only when a difference was found.
+eq-patches-demo: $(TECH) $(EQ_PATCH_DIR)/files.txt
+	@status=0; $(EQ_PATCH_RUN) tests/cases/packed_valid_no_reset.patch $(EQ_PATCH_DIR)/files.txt \
+	    $(EQ_PATCH_DIR)/packed_valid_short_reset || status=$$?; \
+	if [ $$status -ne 1 ]; then echo "eq-patches-demo: ended with $$status, not with a difference"; exit 1; fi
+	@echo "eq-patches-demo: the check found the one-cycle reset, as it must"
+
+.PHONY: eq-patches eq-patches-demo

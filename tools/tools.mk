@@ -61,6 +61,10 @@ EQ_LANE_RUN = EQ_THREADS=$(EQ_THREADS) EQ_BUDGET_S=$(EQ_BUDGET_S) EQ_RESET_CYCLE
               bash tools/eq_lane.sh
 EQ_INPUTS   := tools/eq_lane.sh
 
+# Usage: $(EQ_PATCH_RUN) PATCH FILE_LIST OUT_DIR [HOLD_CYCLES]
+EQ_PATCH_RUN = EQ_THREADS=$(EQ_THREADS) EQ_BUDGET_S=$(EQ_BUDGET_S) EQ_RESET_CYCLES=$(EQ_RESET_CYCLES) \
+               bash tools/eq_patch.sh
+
 # ----------------------------------------------------------------------------
 # Simulation checks
 # ----------------------------------------------------------------------------
