@@ -181,7 +181,8 @@ early-top: build/signoff-early-kotare_cmp/report.json
 # Release run: every level to GDS and its hand-off views, the whole sign-off
 # of the lane and then of the top, one at a time for memory, and the
 # project's own checks. Every part runs, and the target fails if any did.
-SIGNOFF_PARTS := lane-signoff top-signoff check-scan-lane check-scan-top check-xprop signoff-checks
+SIGNOFF_PARTS := lane-signoff top-signoff check-scan-lane check-scan-top check-xprop bench-lane check-formal \
+                 signoff-checks
 
 signoff: all
 	@failed=""; \
