@@ -1,28 +1,28 @@
 name,figure,value
 cmp_lane,bench_objects_per_kcycle,8000
-cmp_lane,cell_area_um2,3290.24
+cmp_lane,cell_area_um2,3380.77
 cmp_lane,core_area_um2,8097.85
 cmp_lane,die_area_um2,8293.57
 cmp_lane,excepted_endpoints,0
 cmp_lane,exceptions,2
-cmp_lane,hold_slack_ns,0.008614
+cmp_lane,hold_slack_ns,0.01074
 cmp_lane,period_ns,1
-cmp_lane,power_mw,34.5296
-cmp_lane,setup_slack_ns,0.039584
+cmp_lane,power_mw,34.679
+cmp_lane,setup_slack_ns,0.048775
 cmp_lane,synth_cells,19499
 cmp_lane,timed_endpoints,16894
-cmp_lane,wire_length_um,128250
+cmp_lane,wire_length_um,129168
 kotare_cmp,bench_objects_per_kcycle,8000
-kotare_cmp,cell_area_um2,4801.75
+kotare_cmp,cell_area_um2,4786.26
 kotare_cmp,core_area_um2,53311.8
 kotare_cmp,die_area_um2,53985.1
 kotare_cmp,excepted_endpoints,256
 kotare_cmp,exceptions,14
-kotare_cmp,hold_slack_ns,0.012155
+kotare_cmp,hold_slack_ns,0.009574
 kotare_cmp,max_delays_ns,1
 kotare_cmp,period_ns,1
-kotare_cmp,power_mw,190.78
-kotare_cmp,setup_slack_ns,0.088697
+kotare_cmp,power_mw,191.29
+kotare_cmp,setup_slack_ns,0.082855
 kotare_cmp,synth_cells,20562
 kotare_cmp,timed_endpoints,31044
-kotare_cmp,wire_length_um,330890
+kotare_cmp,wire_length_um,317418
