@@ -41,6 +41,14 @@ R012   6d63a85  cmp_lane    RC trials     n/a          n/a       n/a       n/a  
 R013   4a481a9  both        release run   +39.6 ps     0         +8.6 ps   0         0      make signoff, same DEFs
 R013   a58786a  cmp_lane    sign-off      +39.6 ps     0         +8.6 ps   0         0      SIGNOFF PASS, last bench
 R013   a58786a  kotare_cmp  sign-off      +88.7 ps     0         +12.2 ps  0         0      SIGNOFF PASS, last bench
+R014   cb88cc6  cmp_lane    sign-off      +49.2 ps     0         +8.7 ps   0         0      SIGNOFF PASS, port budgets
+R014   cb88cc6  kotare_cmp  sign-off      +87.8 ps     0         +11.8 ps  0         0      slew fails on scan enable net
+R014   e508bc8  cmp_lane    sign-off      +48.8 ps     0         +10.7 ps  0         0      SIGNOFF PASS, 1 endpoint off
+R014   e508bc8  kotare_cmp  sign-off      +82.9 ps     0         +9.6 ps   0         0      SIGNOFF PASS, 1 endpoint off
+R015   1eb5994  both        ECO stage     +39.6 ps     0         +8.6 ps   0         0      nothing to do, same DEFs
+R015   1eb5994  cmp_lane    ECO demo      +19.5 ps     0         +9.1 ps   n/a       0      copy broken to -39.8, -6.4 ps
+R016   1eb5994  cmp_lane    RC trial      +33.5 ps     0         +8.7 ps   0         0      long-net rule, not kept
+R017   1eb5994  both        RC studies    n/a          n/a       n/a       n/a       n/a    M6 split and trees, none kept
 =====  =======  ==========  ============  ===========  ========  ========  ========  =====  ==============================
 
 2. RTL Freeze
