@@ -109,49 +109,50 @@ table, with the same delay on the OpenRCX extraction. The correlation check
 routing with the signed-off slack of the 1,000 endpoints that have the
 least signed-off slack. Both checks fail at both levels, and both misses
 stand in ``signoff/pending``. The figures of each level are given in the
-tables below, each with the run that made it. The release run replaces the
-rows of R011.
+tables below, each with the run that made it.
 
-The lane's figures are these.
+The lane's figures are these, for R011 and for the release run R018.
 
-=================================================  ===================  ========  ====
-Figure                                             Value                Target    Run
-=================================================  ===================  ========  ====
-Nets over 50 um outside 10% of extracted delay     142 of 238           0         R011
-Delay error of those nets, mean and RMS            -6.4%, 15.7%         n/a       R011
-Worst delay error                                  -42.2% (``net390``)  10%       R011
-Endpoints outside 25 ps of signed-off slack        7 of 1,000           0         R011
-Slack difference, mean and worst                   +4.6, -41.9 ps       25 ps     R011
-Worst setup slack, global route and sign-off       +36.7, +39.6 ps      20, 0 ps  R011
-Nets outside 10%, table searched on the check      112 of 218           0         R012
-Endpoints outside 25 ps, detailed routing untimed  8 of 1,000           0         R012
-=================================================  ===================  ========  ====
+=================================================  ===================  ====================  ========
+Figure                                             R011                 R018                  Target
+=================================================  ===================  ====================  ========
+Nets over 50 um outside 10% of extracted delay     142 of 238           159 of 234            0
+Delay error of those nets, mean and RMS            -6.4%, 15.7%         -1.9%, 18.5%          n/a
+Worst delay error                                  -42.2% (``net390``)  +92.5% (``net1243``)  10%
+Endpoints outside 25 ps of signed-off slack        7 of 1,000           1 of 1,000            0
+Slack difference, mean and worst                   +4.6, -41.9 ps       -0.6, -27.6 ps        25 ps
+Worst setup slack, global route and sign-off       +36.7, +39.6 ps      +48.6, +48.8 ps       20, 0 ps
+=================================================  ===================  ====================  ========
 
 The top's figures are these.
 
-==============================================  ====================  ========  ====
-Figure                                          Value                 Target    Run
-==============================================  ====================  ========  ====
-Nets over 50 um outside 10% of extracted delay  1,446 of 1,891        0         R011
-Delay error of those nets, mean and RMS         -8.3%, 28.8%          n/a       R011
-Worst delay error                               +188.7% (clock leaf)  10%       R011
-Endpoints outside 25 ps of signed-off slack     258 of 1,000          0         R011
-Slack difference, mean and worst                -9.8, -52.2 ps        25 ps     R011
-Worst setup slack, global route and sign-off    +93.6, +88.7 ps       20, 0 ps  R011
-Nets outside 10%, best whole-table scaling      1,309 of 1,731        0         R012
-==============================================  ====================  ========  ====
+==============================================  ====================  =====================  ========
+Figure                                          R011                  R018                   Target
+==============================================  ====================  =====================  ========
+Nets over 50 um outside 10% of extracted delay  1,446 of 1,891        1,325 of 1,746         0
+Delay error of those nets, mean and RMS         -8.3%, 28.8%          -9.3%, 28.7%           n/a
+Worst delay error                               +188.7% (clock leaf)  +176.8% (``net7464``)  10%
+Endpoints outside 25 ps of signed-off slack     258 of 1,000          1 of 1,000             0
+Slack difference, mean and worst                -9.8, -52.2 ps        -10.6, -28.3 ps        25 ps
+Worst setup slack, global route and sign-off    +93.6, +88.7 ps       +80.5, +82.9 ps        20, 0 ps
+==============================================  ====================  =====================  ========
 
-The worst setup slack after global routing lies within 5 ps of the
+The trials that were not kept are recorded in R012, R016 and R017. The
+best lane figure of the RC check, 112 of 218 nets outside, came from a
+table searched on the check itself (R012), which would only have tuned the
+table to one layout. The best top figure, 1,221 of 1,858, came from
+routing long nets first without timing, which cost 21 ps of setup
+(R017).
+
+The worst setup slack after global routing lies within 3 ps of the
 signed-off slack at both levels. The misses are in the individual nets and
-endpoints. The rows of
-R012 are trials that were not kept. The search of lane values was judged
-on the check itself, so it would only have tuned the table to one layout.
+endpoints.
 
 4. Limits
 =========
 
-R011 and R012 found the following causes, none of which one value a layer
-can hold.
+R011, R012, R016 and R017 found the following causes, none of which one
+value a layer can hold.
 
 - The detailed router spaces nets by their slack. Lane nets under 150 ps
   of slack extract 7 to 10% less capacitance than estimated, and nets at
@@ -164,16 +165,27 @@ can hold.
   and 0.132 fF/um over the lanes. Even on the detailed-routed wires, one
   value a layer misses the nets' capacitance by 17% RMS at the lane and
   27% at the top.
-- At the top, 257 of the 258 endpoints outside 25 ps are ``page_data``
-  outputs. Their budget counts from a register's clock pin, which the
-  layout tool times about 30 ps short of sign-off, and the estimate adds
-  about 7 ps on average there. On ``lane_data[125]`` the layout tool gave
-  146.5 ps where OpenSTA and sign-off gave 176.5 ps on the same SPEF,
-  because the layout tool takes the reference pin's early arrival with
-  clock-reconvergence credit.
+- The extraction puts nearly all of a wire's coupling capacitance at the
+  far end of each wire piece (2,515 of 2,560 long pieces at the top). With
+  each net's extracted capacitance and resistance given to the estimate,
+  451 top nets would still be outside 10% (R017).
+- The detailed router puts 26% of the top's wire and 16% of the lane's on
+  other layers than its global-route guides, with or without timing (R017).
+- A routing rule for long nets (double spacing on M4 and M5) made their
+  routed length 9% longer than the guides, and the check worse (R016).
 
-Nothing is repaired after global routing, so the difference is not made by
-later repair. Cells, masters, locations and net pins are the same in the
+At the top, 257 of the 258 endpoints outside 25 ps in R011 were
+``page_data`` outputs, whose budget counts from a register's clock pin.
+The layout tool took that pin's early arrival with clock-reconvergence
+credit and chose the pin before parasitics were known, about 30 ps short
+of sign-off. From R014 on, every layout session and the correlation check
+give such budgets in numeric form, from the registers' mean late and early
+arrival (``flow/port_budgets.tcl``). One endpoint a level is left outside,
+by 27.6 ps at the lane and 28.3 ps at the top, on paths whose nets the
+estimate prices 20 to 30% high.
+
+The repair stage after detailed routing (R015) had nothing to do on the
+released layout, so the difference is not made by later repair. Cells, masters, locations and net pins are the same in the
 global-route and final databases, and port loads, drivers and via
 resistances are the same in the estimate, the extraction and sign-off
 (R012).

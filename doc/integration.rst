@@ -53,7 +53,7 @@ The chip clock tree must balance each block at the insertion delay given in
 the following table, in ps from the clock port to the clock pins of the
 block's registers and memories. The figures are nominal, without the 5%
 on-chip variation of the constraints, and were measured on the final layout
-of R011 with its OpenRCX extraction by ``make check-clock CLOCK_CORNERS="SS
+of R018 with its OpenRCX extraction by ``make check-clock CLOCK_CORNERS="SS
 TT FF"`` (``scripts/clock_arrivals.tcl``). The top region's registers and the lanes'
 registers are given apart, because the top's tree feeds each lane's clock
 pin and the lane's own tree follows.
@@ -61,16 +61,16 @@ pin and the lane's own tree follows.
 ========  ======  ========  ============  ==========  ====================
 Clock     Corner  Top mean  Top earliest  Top latest  Lane registers, mean
 ========  ======  ========  ============  ==========  ====================
-``clk``   SS      324.3     316.2         370.4       323.0 to 338.0
-``clk``   TT      234.3     226.9         266.5       232.8 to 246.5
-``clk``   FF      183.8     175.3         208.2       182.7 to 195.2
-``hclk``  SS      157.0     156.0         158.3       n/a
-``hclk``  TT      119.2     118.3         121.1       n/a
-``hclk``  FF      97.8      96.8          100.1       n/a
+``clk``   SS      318.9     312.4         362.7       333.6 to 348.6
+``clk``   TT      232.4     224.1         259.3       244.3 to 253.4
+``clk``   FF      184.2     172.9         202.3       194.4 to 200.3
+``hclk``  SS      156.9     154.9         157.6       n/a
+``hclk``  TT      119.7     117.9         120.4       n/a
+``hclk``  FF      98.5      96.7          99.3        n/a
 ========  ======  ========  ============  ==========  ====================
 
 The lane column gives the range over the four lanes of the mean arrival at
-each lane's own registers. Lanes 0 and 3, at the ends of the strip, are the
+each lane's own registers. Lanes 1 and 2, next to the top region, are the
 latest. The port budgets of section 3 count from the mean clock arrival at
 the port registers. A chip tree that balances the block at the insertion
 of this table gives the neighbours' registers the same clock edge as the
@@ -169,18 +169,18 @@ above them.
 The 3% static drop allowed on each rail is shared as 2.0% in the top and
 1.0% inside each lane, because the drops of the two levels add. Sign-off
 takes the M9 straps as ideal supplies, so the chip grid's own drop down to
-them is outside this share and must be held by the chip. The drops of R011
+them is outside this share and must be held by the chip. The drops of R018
 are given in the following table as shares of 0.7 V, with each register
 file taken at 1.5 mW and each bank at 2.0 mW.
 
 ====  =========  ============  ==========  ============
-Rail  Top share  Top (R011)    Lane share  Lane (R011)
+Rail  Top share  Top (R018)    Lane share  Lane (R018)
 ====  =========  ============  ==========  ============
 VDD   2.0%       0.84% (est.)  1.0%        0.37% (est.)
 VSS   2.0%       0.91% (est.)  1.0%        0.32% (est.)
 ====  =========  ============  ==========  ============
 
-The block drew 190.8 mW at TT on the workload bench (R011, est.), about
+The block drew 191.3 mW at TT on the workload bench (R018, est.), about
 273 mA on each rail. The figures are estimates, because the memories have
 no layout and a typical view only.
 
@@ -189,7 +189,7 @@ no layout and a typical view only.
 
 The block has 20 scan chains, all with ``scan_en`` as the shift enable.
 Chain N runs from ``scan_in[N]`` to ``scan_out[N]``. The chains of the
-final netlists of R011, as ``make check-scan-top`` traced them with
+final netlists of R018, as ``make check-scan-top`` traced them with
 ``scripts/scan_chains.py``, are given in the following table.
 
 ==========  ========  ===================  =====  ========
@@ -220,8 +220,8 @@ Scan shift is timed with each level's own shift constraints. Both clocks
 run at 100 MHz, ``scan_en`` is held at 1, and every port has 4.0 ns of
 input and output delay, except ``rst_n``, which keeps its functional
 400 ps. Flat timing across the hierarchy (``make check-flat``) gave
-+193.8 ps of setup slack at SS and +8.6 ps of hold slack at FF in shift
-mode, on the final layout of R011. In functional mode ``scan_en`` must be
++198.6 ps of setup slack at SS and +9.6 ps of hold slack at FF in shift
+mode, on the final layout of R018. In functional mode ``scan_en`` must be
 held low, and equivalence is proved with it at 0. In the RTL the scan
 outputs are low.
 

@@ -11,7 +11,7 @@
 # here, and is committed with the integration notes. PIN_TABLE_RUN names the
 # run that made the DEF.
 PIN_TABLE_DEF ?= build/kotare_cmp/final/kotare_cmp.def
-PIN_TABLE_RUN ?= R011
+PIN_TABLE_RUN ?= R018
 PIN_TABLE_RST := doc/integration_pins.rst
 PIN_TABLE_CSV := doc/integration_pins.csv
 

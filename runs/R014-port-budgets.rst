@@ -3,9 +3,9 @@
 .. Port budgets priced as sign-off prices them
 .. ============================================================================
 
-==============================================
+================================================
 R014 Port Budgets Priced as Sign-off Prices Them
-==============================================
+================================================
 
 1. Cause
 ========
