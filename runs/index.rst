@@ -49,6 +49,8 @@ R015   1eb5994  both        ECO stage     +39.6 ps     0         +8.6 ps   0    
 R015   1eb5994  cmp_lane    ECO demo      +19.5 ps     0         +9.1 ps   n/a       0      copy broken to -39.8, -6.4 ps
 R016   1eb5994  cmp_lane    RC trial      +33.5 ps     0         +8.7 ps   0         0      long-net rule, not kept
 R017   1eb5994  both        RC studies    n/a          n/a       n/a       n/a       n/a    M6 split and trees, none kept
+R018   7ad4b39  cmp_lane    release run   +48.8 ps     0         +10.7 ps  0         0      SIGNOFF PASS --release, same DEF
+R018   7ad4b39  kotare_cmp  release run   +82.9 ps     0         +9.6 ps   0         0      SIGNOFF PASS --release, 4 own misses
 =====  =======  ==========  ============  ===========  ========  ========  ========  =====  ==============================
 
 2. RTL Freeze
