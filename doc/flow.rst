@@ -15,7 +15,10 @@ GDS, sign-off and hand-off views on ASAP7. Every step is a make target.
 Synthesis writes a netlist for each level, and the layout stages then run
 as one script a stage (``flow/*.tcl``), each starting from the database of
 the stage before it. The partition is placed and routed first, and the top
-is placed on the partition's abstract and timing views. A stage
+is placed on the partition's abstract and timing views. After detailed
+routing, a repair stage (``flow/eco.tcl``) times the extracted layout at SS
+and FF and repairs what still fails, and the finish stage then adds fill
+and writes the final files. A stage
 reruns when the content of one of its inputs changes, because each stage
 depends on a stamp that hashes its scripts, settings, the stamp of the
 stage before it and the tool's version. The tools are named only in
@@ -135,8 +138,9 @@ Step  Target                                     Result
 8     ``make extract-lane extract-top``          Both levels extracted with OpenRCX
 9     ``make fit-layer-rc``                      The layer RC table fitted to that extraction
 10    ``make signoff-checks``                    Margins, Vt mix, cells, RC, correlation, flat timing
-11    ``make signoff``                           The release run, with both whole sign-offs
-12    ``make handoff flow-kit pin-table``        Hand-off views, the flow kit and the pin table
+11    ``make release``                           Both whole sign-offs with the release bars, the
+                                                 checks, the hand-off views and the flow kit
+12    ``make pin-table``                         The pin table of the integration notes
 ====  =========================================  ====================================================
 
 The top's early sign-off takes its synthesized netlist until the top is
