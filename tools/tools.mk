@@ -20,6 +20,7 @@ EQ_THREADS    ?= 4
 
 SYNTH    = gatesyn
 PNR      = env PNR_HOOK=tools/pnr_hook.tcl laypnr -threads $(PNR_THREADS) -exit -no_splash
+ECO_HOOK = tools/eco_hook.tcl
 SIM      = poppy sim --threads $(SIM_THREADS)
 EQ       = eqcheck
 OPENROAD = QT_QPA_PLATFORM=offscreen openroad -threads $(PNR_THREADS) -exit -no_splash
@@ -60,6 +61,10 @@ EQ_RESET_CYCLES ?= 4
 EQ_LANE_RUN = EQ_THREADS=$(EQ_THREADS) EQ_BUDGET_S=$(EQ_BUDGET_S) EQ_RESET_CYCLES=$(EQ_RESET_CYCLES) \
               bash tools/eq_lane.sh
 EQ_INPUTS   := tools/eq_lane.sh
+
+# Usage: $(EQ_TOP_RUN) NETLIST STAGES FILE_LIST OUT_DIR
+EQ_TOP_RUN = EQ_THREADS=$(EQ_THREADS) EQ_BUDGET_S=$(EQ_BUDGET_S) EQ_RESET_CYCLES=$(EQ_RESET_CYCLES) \
+             bash tools/eq_top.sh
 
 # Usage: $(EQ_PATCH_RUN) PATCH FILE_LIST OUT_DIR [HOLD_CYCLES]
 EQ_PATCH_RUN = EQ_THREADS=$(EQ_THREADS) EQ_BUDGET_S=$(EQ_BUDGET_S) EQ_RESET_CYCLES=$(EQ_RESET_CYCLES) \
