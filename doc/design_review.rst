@@ -69,3 +69,59 @@ D3    The banks' read data lasts one cycle, because the  medium    The page read
       next odd cycle writes, so a stalled page stream              output store can take the page, and captures    ``backpressure``
       would lose a page.                                           the data in the next cycle.
 ====  =================================================  ========  ==============================================  ============================
+
+2. Release 1.1 Findings
+=======================
+
+The release 1.1 change was reviewed before its ECO was run, with the
+requirements, the specification change, the ECO plan and the RTL patch, by
+a reviewer who had no part in them. The review hunted faults at limits,
+resets and mode changes. Each row gives the failing case, its severity, the
+fix now in the Interface Specification, the Design Specification, the
+Release 1.1 Change and ECO Plan or the ECO scripts, and the test or run that
+covers it.
+
+The table lists every finding.
+
+====  =================================================  ========  ==============================================  ============================
+Row   Failing case                                       Severity  Fix, or reason for none                         Covered by
+====  =================================================  ========  ==============================================  ============================
+E1    A stall register clocked from the lane's clock     high      Each stall register gets its own clock from     ECO sign-off ``clocks``
+      pin runs about 200 ps ahead of the counters,                 the top tree through repeaters, timed to the    (slew, port skew), hold
+      because the lane's own tree comes after the pin,             port registers' mean arrival. The lanes'        at FF in both modes
+      so hold fails at FF, and the extra wire moves                clock nets stay as in 1.0 (plan, section 4).    (R020)
+      the lane's clock arrival.
+E2    With valid held across a core reset, the spec      medium    The spec states that edges r and r + 1 never    ``stalls`` (valid held
+      said both that counting starts at r + 2 and that             count and later held-off edges do (interface    across the release, exact
+      every held-off cycle after the release counts.               8.2).                                           count read after it)
+E3    r is undefined for an asynchronous rst_n that      low       The spec defines r by the setup time and        None: the RTL runs change
+      rises inside the synchronizer's setup window.                allows it to move by one edge.                  rst_n away from clk edges
+E4    Chains 16 and 17 grow by 66 flops and chain 18     medium    44 new flops go to each of chains 16, 17 and    ``check-scan-top`` on the
+      does not, so the top's chains differ in length.              18, which stay equal at 2,329 (plan, section    ECO netlist (R020)
+                                                                   5).
+E5    New flops at a chain's end replace the scan        medium    The new flops join each chain between two       ECO report: no 1.0 cell
+      output's buffer, a removed 1.0 cell.                         flops that no cell parts, where it passes       of a chain removed;
+                                                                   nearest the register block.                     ``frozen`` (R020)
+E6    The new scan enable buffers load the scan_en port  medium    The new flops get their own tree of at most 8   ECO sign-off
+      net with 18 loads, breaking the 8-load rule.                 loads a buffer, hung from the port buffer's     ``electrical``,
+                                                                   net.                                            ``check-scan-top`` (R020)
+E7    The 1.0 testbench expects ID 0x4B430001 and reads  medium    A testbench patch with the stall model, the     ``make bench-1.1``,
+      0x11C to 0x14C as gaps, and nothing tests the                ``stalls`` and ``stalls_wrap`` runs, and        ``make bench-1.1-demo``,
+      counters.                                                    three faulty designs that it must fail.         ECO sign-off ``mutants``
+E8    The modulo 2^32 wrap needs 4.3 s of stalls, which  low       The RTL-only run ``stalls_wrap`` sets each      ``stalls_wrap`` in
+      no testbench reaches at the ports.                           counter near 2^32 and reads across the wrap.    ``make bench-1.1``
+E9    The ID has no fields, so 1.0 software rejects a    medium    ID bits 15:0 are the register map's revision,   ``registers`` (ID read)
+      1.1 part and cannot tell whether LANEn_STALLS                and later revisions only add registers
+      exists.                                                      (interface 8.2).
+E10   The plan's wire table assumed lane 2 and 3         low       The plan gives one placement, beside the        ECO global route timing
+      counters beside the east of the top region while             register block, and its wires up to 290 um.     (R020)
+      placing all counters at its west side.
+E11   A core reset during a pending read can be          low       Not changed, as in 1.0. On the 1.0 layout the   Crossing slacks in the
+      acknowledged before the AHB side sees the reset,             reset reaches the AHB side 0.69 ns before the   sign-off timing (R018,
+      within the 1.0 ns bound of both crossings.                   acknowledge can, at SS. The bound itself        R020)
+                                                                   allows the race, which is listed as a
+                                                                   weakness.
+E12   A scan shift leaves the counters at shifted        low       The interface specification, section 11, now    None: the RTL has no scan
+      values, and the spec did not say a reset must                requires a core reset after a shift.
+      follow.
+====  =================================================  ========  ==============================================  ============================

@@ -391,7 +391,9 @@ own domain.
 ======  ==============  ======  ==========  ===================================================
 Offset  Name            Access  Reset       Description
 ======  ==============  ======  ==========  ===================================================
-0x000   ID              RO      0x4B430001  Block identity
+0x000   ID              RO      0x4B430002  Bits 31:16 0x4B43, the block. Bits 15:0 the
+                                            register map's revision: 1 in release 1.0
+                                            (0x4B430001), 2 from release 1.1.
 0x004   SCRATCH         RW      0x00000000  Free for software, hclk domain
 0x008   BRIDGE          RO      n/a         Bit 0 CORE_RESET: the core domain is in reset
 0x100   CTRL            WO      n/a         Bits 3:0 FLUSH: write 1 to request a flush of
@@ -402,6 +404,9 @@ Offset  Name            Access  Reset       Description
 0x110   LANE0_OBJECTS   RO      0x00000000  ``stat_objects`` of lane 0
 0x114   LANE0_BITS      RO      0x00000000  ``stat_bits`` of lane 0
 0x118   LANE0_ESCAPES   RO      0x00000000  ``stat_escapes`` of lane 0
+0x11C   LANE0_STALLS    RO      0x00000000  From release 1.1: ``clk`` cycles in which
+                                            ``in0_valid`` is high and ``in0_ready`` is low,
+                                            modulo 2^32. Reads zero in release 1.0.
 0x120   LANE1_OBJECTS   RO      0x00000000  Lanes 1 to 3 follow at a stride of 0x10
 ======  ==============  ======  ==========  ===================================================
 
@@ -412,6 +417,31 @@ a page that is being sent. FREE_PAGES counts pages that are neither queued
 nor held by a lane. Each lane holds its open page and one prepared page, so
 FREE_PAGES reads 248 at rest. STATUS and PAGES_SENT lag their events by one
 or two cycles.
+
+LANEn_STALLS (from release 1.1) counts how long the link receiver of lane N
+was held off: each rising edge of ``clk`` at which ``inN_valid`` is high and
+``inN_ready`` is low adds one, modulo 2^32, whether or not the beat is later
+taken. The counters are in the ``clk`` domain and are read through the
+register bridge like the lane counters. They behave as follows.
+
+- Lag: the core side of the bridge takes the whole 32-bit value at one
+  ``clk`` edge m, between the transfer's address phase and its response, and
+  that value holds the stall edges up to m - 2. A read never returns a mix of
+  two counts.
+- Core reset: the counters are cleared by the core reset. Let r be the first
+  rising edge of ``clk`` at which ``rst_n`` is high and meets the setup time.
+  Edges r and r + 1 never count, although ``inN_ready`` is low at them. From
+  r + 2 on, every edge at which ``inN_ready`` is still held low after the
+  release (section 9.1) counts where ``inN_valid`` is high. ``rst_n`` is
+  asynchronous, so a release within the setup and hold window of an edge can
+  move r by one edge.
+- AHB reset: ``hresetn`` leaves the counters counting. A read that it
+  abandons has no effect on them.
+- A lane that is held off by ``page_ready``, or by a stream that compresses
+  worse than 5:2, counts every edge that its source offers a beat and waits.
+
+Software tells the releases apart by ID bits 15:0. A later revision only
+adds registers, so LANEn_STALLS is present where that field is 2 or more.
 
 Core-domain registers occupy 0x100 to 0x1FF. The gaps between them and every
 address from 0x200 up read zero. Writes to read-only registers are ignored
@@ -494,3 +524,6 @@ Every flip-flop is a scan flip-flop with a synchronous reset. Top chains 0 to
 are the top's ``clk`` chains, and chain 19 is its ``hclk`` chain. ASAP7 scan
 flip-flops have only an inverting output, so a chain may invert its data.
 In the RTL the scan outputs are low and the scan inputs are unused.
+
+A shift overwrites every register, the counters of LANEn_STALLS included.
+After a shift, ``rst_n`` must be asserted before the block is used again.

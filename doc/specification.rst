@@ -138,6 +138,17 @@ differ, so they cross as qualified data. The read-data register has no reset
 and changes only when the core performs a read, so a core reset cannot
 replace a completed read's value before the AHB side samples it.
 
+From release 1.1, the top holds one input stall counter a lane
+(LANEn_STALLS, Interface Specification, section 8.2). A register at each
+lane's input pins holds ``inN_valid && !inN_ready`` of the last cycle, and a
+32-bit counter in the register block adds it in the next cycle. Both are
+cleared by the core reset. The counters have no clock gate: their 132
+flops cost about 0.2 mW of clock power, and a stalled stream changes them
+on most cycles anyway. The counters are selected behind the 1.0 read
+multiplexer, which keeps its own net, so that the change can be made as a
+functional ECO on the routed 1.0 top. The Kotare-CMP Release 1.1 Change and
+ECO Plan gives their placement, scan chains and timing.
+
 5. Clocks and Resets
 ====================
 
@@ -191,6 +202,9 @@ scan ports stand in the RTL with the outputs tied low, so that the lane's
 LEF and RTL agree. The lane has four chains. The top has three ``clk``
 chains and one ``hclk`` chain, and passes chains 0 to 15 through the lanes.
 No chain mixes clocks, and no chain ends on a synchronizer's first stage.
+From release 1.1, the 132 new flops of the stall counters join chains 16,
+17 and 18, 44 flops each, where each chain passes nearest the register
+block, so the three chains stay equal at 2,329 flops.
 
 Clock gates are ASAP7 ICG cells behind a wrapper, with SE on ``scan_en``. The
 wrapper also opens the gate while its domain's synchronized reset is
