@@ -88,6 +88,7 @@ PHYSICAL_TARGETS ?=
 -include flow/signoff_checks.mk
 -include flow/rc_study.mk
 -include flow/integration.mk
+-include flow/functional_eco.mk
 
 # ----------------------------------------------------------------------------
 # Synthesis runs
@@ -178,11 +179,12 @@ early-lane: build/signoff-early-cmp_lane/report.json
 
 early-top: build/signoff-early-kotare_cmp/report.json
 
-# Release run: every level to GDS and its hand-off views, the whole sign-off
-# of the lane and then of the top, one at a time for memory, and the
-# project's own checks. Every part runs, and the target fails if any did.
+# Release run: every level to GDS and its hand-off views, then release 1.1's
+# ECO on the 1.0 top. The whole sign-offs of the lane, the 1.0 top and the
+# 1.1 top run one at a time for memory, with the project's own checks on
+# each layout. Every part runs, and the target fails if any did.
 SIGNOFF_PARTS := lane-signoff top-signoff check-scan-lane check-scan-top check-xprop bench-lane check-formal \
-                 signoff-checks
+                 signoff-checks eco-signoff bench-1.1 eq-1.1 eco-checks
 
 signoff: all
 	@failed=""; \

@@ -121,14 +121,15 @@ check-scan-demo: $(SIM_CELLS) $(LANE_SCAN_NETLIST) $(TOP_SCAN_NETLIST)
 # Four-state reset
 # ----------------------------------------------------------------------------
 
-XPROP_BENCH := tb/xprop_tb.sv
-XPROP_DIR   := $(CHECKS_DIR)/xprop
+XPROP_BENCH     := tb/xprop_tb.sv
+XPROP_DIR       := $(CHECKS_DIR)/xprop
+XPROP_TOP_FILES ?= $(TOP_FILES)
 
 check-xprop: $(SIM_CELLS)
 	@rm -rf $(XPROP_DIR)
 	@mkdir -p $(XPROP_DIR)/top $(XPROP_DIR)/lane
 	$(call sim_rtl,$(XPROP_DIR)/top,xprop_tb,,$(SIM_CELLS), \
-	    $(TOP_MACRO_MODELS) $(TOP_FILES) $(XPROP_BENCH),$(XPROP_DIR)/top/xprop.log) \
+	    $(TOP_MACRO_MODELS) $(XPROP_TOP_FILES) $(XPROP_BENCH),$(XPROP_DIR)/top/xprop.log) \
 	    || { tail -n 20 $(XPROP_DIR)/top/xprop.log; exit 1; }
 	@$(call sim_verdict,$(XPROP_DIR)/top/xprop.log,xprop)
 	$(call sim_rtl,$(XPROP_DIR)/lane,xprop_tb,XPROP_LANE,$(SIM_CELLS), \
@@ -162,20 +163,22 @@ check-xprop-demo: $(SIM_CELLS) $(XPROP_DEMO_PATCH)
 
 BENCH_DIR   := $(CHECKS_DIR)/bench
 BENCH_FILES := tb/cmp_model_pkg.sv tb/cmp_bench_pkg.sv tb/kotare_cmp_tb.sv
-BENCH_RUNS  := $(shell python3 -c 'import json; print(" ".join(a.replace(" ", ",") for a in json.load(open("design.json"))["bench"]["plusargs"]))')
+bench_runs   = $(shell python3 -c 'import json, sys; print(" ".join(a.replace(" ", ",") for a in json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(1))
+BENCH_RUNS  := $(call bench_runs,design.json)
 
-# Each run is named after its plusargs, with commas for spaces, and passes
-# only when its last line says so and its summary names the test and seed
-# that the plusargs ask for.
-bench: $(SIM_CELLS)
-	@rm -rf $(BENCH_DIR)
-	@mkdir -p $(BENCH_DIR)
-	@cp -r tests $(BENCH_DIR)/tests
-	@failed=0; for run in $(BENCH_RUNS); do \
-	    log=$(BENCH_DIR)/$${run//[+=]/}.log; \
+# $(call run_bench,DIR,FILES,RUNS,DEFINES) runs the top testbench once for
+# each run. A run is named after its plusargs, with commas for spaces, and
+# passes only when its last line says so and its summary names the test and
+# seed that the plusargs ask for.
+define run_bench
+	@rm -rf $(1)
+	@mkdir -p $(1)
+	@cp -r tests $(1)/tests
+	@failed=0; for run in $(3); do \
+	    log=$(1)/$${run//[+=]/}.log; \
 	    plusargs=$$(echo $$run | tr ',' ' '); \
-	    $(call sim_rtl,$(BENCH_DIR),kotare_cmp_tb,,$(SIM_CELLS), \
-	        $(TOP_MACRO_MODELS) $(TOP_FILES) $(BENCH_FILES),$$log,$$plusargs +period_ns=1.0) || true; \
+	    $(call sim_rtl,$(1),kotare_cmp_tb,$(4),$(SIM_CELLS), \
+	        $(TOP_MACRO_MODELS) $(2),$$log,$$plusargs +period_ns=1.0) || true; \
 	    named="^run $$(echo $$run | sed 's/^+test=\([a-z_]*\),+seed=\([0-9]*\)$$/\1 seed \2/'):"; \
 	    if [ "$$(grep -v '^\s*$$' $$log | tail -n 1)" != "BENCH PASS" ]; then \
 	        echo "FAIL  $$run"; tail -n 5 $$log; failed=1; \
@@ -183,6 +186,10 @@ bench: $(SIM_CELLS)
 	        echo "FAIL  $$run passed without running the test that it names"; failed=1; \
 	    else echo "pass  $$run"; fi; \
 	done; exit $$failed
+endef
+
+bench: $(SIM_CELLS)
+	$(call run_bench,$(BENCH_DIR),$(TOP_FILES) $(BENCH_FILES),$(BENCH_RUNS))
 
 LATENCY_DIR   := $(CHECKS_DIR)/latency
 LATENCY_FILES := tb/cmp_model_pkg.sv tb/cmp_bench_pkg.sv tb/cmp_bank_log_pkg.sv \

@@ -6,6 +6,9 @@
 source flow/common.tcl
 
 set final_dir build/$design/final
+if {[info exists ::env(VIEW_DIR)]} {
+    set final_dir $::env(VIEW_DIR)
+}
 set mode      $::env(MODE)
 
 # The port budgets count from the tree's mean arrival, which only a built

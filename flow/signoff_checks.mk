@@ -19,8 +19,13 @@ check_report = $(CHECKS_DIR)/$(1)/$(LEVEL_$(2)).rpt
 check_env    = CHECK_LEVEL=$(LEVEL_$(2)) CHECK_REPORT=$(call check_report,$(1),$(2)) \
                CHECK_TECH=$(TECH) CHECK_LANE_LEF=$(LANE_VIEWS_DIR)/cmp_lane.lef
 
-stage_db   = build/$(LEVEL_$(1))/$(2)
-final_file = build/$(LEVEL_$(1))/final/$(LEVEL_$(1)).$(2)
+# Each level's folder can be set, so that the checks run on another layout
+# of the level, as on the release 1.1 top.
+LEVEL_DIR_lane ?= build/cmp_lane
+LEVEL_DIR_top  ?= build/kotare_cmp
+
+stage_db   = $(LEVEL_DIR_$(1))/$(2)
+final_file = $(LEVEL_DIR_$(1))/final/$(LEVEL_$(1)).$(2)
 
 # ----------------------------------------------------------------------------
 # Targets
@@ -113,12 +118,15 @@ check-utilization-%:
 RC_DIR      := $(CHECKS_DIR)/rc
 LAYER_TABLE := flow/tech/layer_rc.csv
 
+RC_DEF_cmp_lane   = $(call final_file,lane,def)
+RC_DEF_kotare_cmp = $(call final_file,top,def)
+
 $(RC_DIR)/%.sha: FORCE
-	$(call write_stamp,build/$*/final/$*.def scripts/extract_rcx.tcl $(LAYER_TABLE) $(TECH),)
+	$(call write_stamp,$(RC_DEF_$*) scripts/extract_rcx.tcl $(LAYER_TABLE) $(TECH),)
 
 $(RC_DIR)/%.spef: $(RC_DIR)/%.sha
 	@echo "extract: $*"
-	@RCX_DESIGN=$* RCX_DEF=build/$*/final/$*.def RCX_TABLE=$(LAYER_TABLE) RCX_SPEF=$@ \
+	@RCX_DESIGN=$* RCX_DEF=$(RC_DEF_$*) RCX_TABLE=$(LAYER_TABLE) RCX_SPEF=$@ \
 	    RCX_LANE_LEF=$(LANE_VIEWS_DIR)/cmp_lane.lef \
 	    $(OPENROAD) scripts/extract_rcx.tcl > $(RC_DIR)/extract_$*.log 2>&1 \
 	    || { tail -n 20 $(RC_DIR)/extract_$*.log; rm -f $@; exit 1; }
@@ -358,7 +366,7 @@ check-model-top: $(TOP_FINAL_VIEWS)
 check-model-%:
 	@rm -rf $(MODEL_DIR)/$(LEVEL_$*)
 	@mkdir -p $(MODEL_DIR)/$(LEVEL_$*)
-	@$(call model_sessions,$*,$(MODEL_DIR)/$(LEVEL_$*),build/$(LEVEL_$*)/final)
+	@$(call model_sessions,$*,$(MODEL_DIR)/$(LEVEL_$*),$(LEVEL_DIR_$*)/final)
 	@$(call model_env,$*) MODEL_RESULTS="$(call model_results,$*,$(MODEL_DIR)/$(LEVEL_$*))" \
 	    tclsh scripts/check_model.tcl
 

@@ -1,0 +1,72 @@
+# ============================================================================
+# eco_picture.tcl
+# PNG of the cells an ECO added to a top
+# ============================================================================
+
+source build/tech/tech.tcl
+source flow/config/floorplan.tcl
+
+read_lef $tech(tech_lef)
+foreach vt {R L SL} {
+    read_lef $tech(cell_lef,$vt)
+}
+foreach lef $tech(macro_lefs) {
+    read_lef $lef
+}
+read_lef $lane_views/cmp_lane.lef
+read_def $::env(PICTURE_DEF)
+
+# ----------------------------------------------------------------------------
+# Cells of the base layout
+# ----------------------------------------------------------------------------
+
+set channel [open $::env(PICTURE_BASE_DEF)]
+set base [dict create]
+set in_components 0
+while {[gets $channel line] >= 0} {
+    if {[regexp {^COMPONENTS } $line]} {
+        set in_components 1
+    } elseif {[regexp {^END COMPONENTS} $line]} {
+        break
+    } elseif {$in_components && [regexp {^\s*-\s+(\S+)\s} $line -> name]} {
+        dict set base $name 1
+    }
+}
+close $channel
+if {[dict size $base] == 0} {
+    puts stderr "eco_picture: no components in $::env(PICTURE_BASE_DEF)"
+    exit 1
+}
+
+# Standard cells of the base, fill and every signal wire go, so that the new cells
+# stand alone among the lanes and the banks.
+set block [ord::get_db_block]
+set added 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        continue
+    }
+    if {[dict exists $base [$inst getName]] || [[$inst getMaster] getType] eq "CORE_SPACER"} {
+        odb::dbInst_destroy $inst
+    } else {
+        incr added
+    }
+}
+foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {![$net isSpecial] && $wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "eco_picture: $added added cells drawn"
+
+gui::set_display_controls "Instances/StdCells/*" visible true
+save_image -width $::env(PICTURE_WIDTH) \
+    -display_option {Nets/Power false} \
+    -display_option {Nets/Ground false} \
+    $::env(PICTURE_PNG)
+
+if {![file exists $::env(PICTURE_PNG)]} {
+    puts stderr "eco_picture: no picture was written"
+    exit 1
+}
