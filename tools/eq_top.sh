@@ -97,13 +97,13 @@ fi
     echo "log_file: eq.log"
 } > "$work/job.yaml"
 
-# Only exit 0 is a proof. A real fault can also end as 2 (no answer).
+# The script ends as eqcheck does. Only 0 is a proof, 1 is a difference
+# found, and a real difference can also end as 2 (no answer).
 cd "$work"
 status=0
 eqcheck --config job.yaml > eqcheck.out 2>&1 || status=$?
 grep -E 'Verdict|Found difference' eqcheck.out | cut -c 1-400 || true
-tail -n 3 eqcheck.out
 if [[ $status -ne 0 ]]; then
     echo "eq_top: eqcheck ended with $status, see $work/eqcheck.out" >&2
-    exit 1
 fi
+exit $status
