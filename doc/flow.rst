@@ -24,6 +24,15 @@ depends on a stamp that hashes its scripts, settings, the stamp of the
 stage before it and the tool's version. The tools are named only in
 ``tools/``, whose README says which tool runs each step.
 
+A later functional change of the top comes as an ECO on its final
+database (``flow/functional_eco.tcl``, Release 1.1 Change and ECO Plan).
+The changed RTL is synthesized with the same script, given the scan chains
+of the routed top (``flow/eco_scan_map.tcl``, ``flow/eco_target.tcl``),
+and brought in by functional match, so that only the logic that differs
+is placed, repaired and routed while every cell of the base keeps its
+place. Its settings are in ``flow/config/functional_eco.tcl``, and its
+make rules in ``flow/functional_eco.mk``.
+
 Every stage reads the technology set-up, which ``make tech`` generates into
 ``build/tech/`` from the installed kit with ``flow/tech/make_tech.tcl``. The
 set-up only tightens the kit's own choices. It holds the following

@@ -241,12 +241,9 @@ eq-1.1: $(TECH) $(EQ_TOP_DIR)/files.txt $(ECO_FINAL)/kotare_cmp.v
 	$(EQ_TOP_RUN) $(ECO_FINAL)/kotare_cmp.v $(ECO_SYNTH)/stages $(EQ_TOP_DIR)/files.txt $(EQ_TOP_DIR)/eco
 
 eq-1.1-demo: $(TECH) $(EQ_TOP_DIR)/files.txt $(TOP_FINAL)/kotare_cmp.v
-	@if $(EQ_TOP_RUN) $(TOP_FINAL)/kotare_cmp.v $(ECO_SYNTH)/stages $(EQ_TOP_DIR)/files.txt \
-	        $(EQ_TOP_DIR)/release-1.0 > $(EQ_TOP_DIR)/release-1.0.log 2>&1; then \
-	    echo "eq-1.1-demo: the 1.0 netlist passed against the 1.1 RTL"; exit 1; fi
-	@grep -q 'NOT-EQUIVALENT' $(EQ_TOP_DIR)/release-1.0/eqcheck.out \
-	    || { tail -n 5 $(EQ_TOP_DIR)/release-1.0.log; echo "eq-1.1-demo: no difference was reported"; exit 1; }
-	@grep -m 1 'Found difference' $(EQ_TOP_DIR)/release-1.0/eqcheck.out | cut -c 1-160
+	@status=0; $(EQ_TOP_RUN) $(TOP_FINAL)/kotare_cmp.v $(ECO_SYNTH)/stages $(EQ_TOP_DIR)/files.txt \
+	    $(EQ_TOP_DIR)/release-1.0 || status=$$?; \
+	if [ $$status -ne 1 ]; then echo "eq-1.1-demo: ended with $$status, not with a difference"; exit 1; fi
 	@echo "eq-1.1-demo: the 1.0 netlist differs from the 1.1 RTL, as it must"
 
 .PHONY: eq-1.1 eq-1.1-demo

@@ -16,10 +16,9 @@ file mkdir $eco_dir/reports $global_dir
 set ::clock_tree_built 1
 open_corner_stage $base_dir $design
 
-# Repair settings of the layout tool for this stage alone
-if {[info exists ::env(ECO_HOOK)]} {
-    source $::env(ECO_HOOK)
-}
+# The layout tool's netlist change, incremental placement and repair
+# settings for this stage alone
+source $::env(ECO_HOOK)
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
@@ -110,8 +109,8 @@ set base_wires [wire_shapes]
 # New netlist
 # ----------------------------------------------------------------------------
 
-follow_edits
-set changed_nets [update_netlist $::env(ECO_TARGET)]
+eco_open_edits
+set changed_nets [eco_take_netlist $::env(ECO_TARGET)]
 puts "eco: $changed_nets nets with other pins"
 
 set new_cells {}
@@ -504,7 +503,7 @@ foreach inst [$block getInsts] {
     }
 }
 
-set placed [follow_edits]
+set placed [eco_place_edits]
 puts "eco: placed and routed globally, $placed"
 
 # ----------------------------------------------------------------------------
@@ -553,7 +552,7 @@ foreach net $held_nets {
     $net setDoNotTouch 0
 }
 
-set placed [follow_edits]
+set placed [eco_place_edits]
 estimate_parasitics -global_routing
 ::port_budgets::update
 set repaired_figures [timing_figures]
