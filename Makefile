@@ -184,7 +184,7 @@ early-top: build/signoff-early-kotare_cmp/report.json
 # 1.1 top run one at a time for memory, with the project's own checks on
 # each layout. Every part runs, and the target fails if any did.
 SIGNOFF_PARTS := lane-signoff top-signoff check-scan-lane check-scan-top check-xprop bench-lane check-formal \
-                 signoff-checks eco-signoff bench-1.1 eq-1.1 eco-checks
+                 signoff-checks eco-signoff check-eco check-eco-demo bench-1.1 eq-1.1 eco-checks
 
 signoff: all
 	@failed=""; \

@@ -205,6 +205,42 @@ eco-signoff-timing: $(ECO_FINAL)/kotare_cmp.def $(ECO_FINAL)/kotare_cmp.gds
 eco-signoff: $(ECO_FINAL)/kotare_cmp.def $(ECO_FINAL)/kotare_cmp.gds
 	$(SIGNOFF) run signoff/kotare_cmp-1.1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
+# The ECO's own targets, from its stage report and the whole sign-off runs
+# of 1.0 and 1.1. The cell ceiling is 1.5 times the plan's revised estimate
+# (Release 1.1 Change and ECO Plan, section 6).
+ECO_CELLS_CEILING   := 1616
+ECO_GLOBAL_SETUP_PS := 20
+ECO_BELOW_BASE_PS   := 10
+ECO_THROUGHPUT      := 8000
+ECO_CHECK_DIR       := $(CHECKS_DIR)/eco
+
+check_eco = python3 scripts/check_eco.py --eco-report $(1) --signoff $(2) \
+            --base-signoff build/signoff/kotare_cmp/report.json --cells-ceiling $(ECO_CELLS_CEILING) \
+            --global-setup-ps $(ECO_GLOBAL_SETUP_PS) --below-base-ps $(ECO_BELOW_BASE_PS) \
+            --throughput $(ECO_THROUGHPUT) --report $(3)
+
+check-eco:
+	@mkdir -p $(ECO_CHECK_DIR)
+	@$(call check_eco,$(ECO_FINAL)/reports/functional_eco.rpt,build/signoff/kotare_cmp-1.1/report.json, \
+	    $(ECO_CHECK_DIR)/kotare_cmp-1.1.rpt)
+
+# One copy of the stage report misses the global-route target, and one copy
+# of the sign-off report has a moved cell and a failed DRC.
+check-eco-demo:
+	@rm -rf $(DEMO_DIR)/eco
+	@mkdir -p $(DEMO_DIR)/eco
+	@sed 's/^\(setup_wns_ss_ps *[^ ]* *[^ ]*\) *[^ ]*/\1         12.0/' $(ECO_FINAL)/reports/functional_eco.rpt \
+	    > $(DEMO_DIR)/eco/functional_eco.rpt
+	@python3 -c 'import json, sys; r = json.load(open(sys.argv[1])); r["figures"]["cells_moved"] = 3; \
+	    r["checks"]["drc"]["status"] = "fail"; json.dump(r, open(sys.argv[2], "w"))' \
+	    build/signoff/kotare_cmp-1.1/report.json $(DEMO_DIR)/eco/report.json
+	@$(call expect_failure,$(DEMO_DIR)/eco/check.log, \
+	    $(call check_eco,$(DEMO_DIR)/eco/functional_eco.rpt,$(DEMO_DIR)/eco/report.json,$(DEMO_DIR)/eco/check.rpt))
+	@$(call expect_message,$(DEMO_DIR)/eco/check.log,global route setup, SS is 12.0 ps)
+	@$(call expect_message,$(DEMO_DIR)/eco/check.log,cells_moved is 3)
+	@$(call expect_message,$(DEMO_DIR)/eco/check.log,drc check is fail)
+	@echo "check-eco-demo: failed on the missed global route, the moved cell and the DRC, as it must"
+
 # The project's checks run again on the changed top, with its own folders.
 ECO_CHECKS_DIR := build/checks-1.1
 ECO_CHECK_VARIABLES := CHECKS_DIR=$(ECO_CHECKS_DIR) LEVEL_DIR_top=$(ECO_BUILD) \
@@ -221,7 +257,7 @@ eco-checks: eco-final
 	if [ -n "$$failed" ]; then echo "eco-checks: failed:$$failed"; exit 1; fi; \
 	echo "eco-checks: every check passed"
 
-.PHONY: bench-1.1 bench-1.1-demo eco-sources eco-layout eco-final eco-signoff-timing eco-signoff eco-checks eco-pictures eco-doc-images
+.PHONY: check-eco check-eco-demo bench-1.1 bench-1.1-demo eco-sources eco-layout eco-final eco-signoff-timing eco-signoff eco-checks eco-pictures eco-doc-images
 
 PHYSICAL_TARGETS += eco-final
 

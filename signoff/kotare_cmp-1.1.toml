@@ -27,6 +27,26 @@ keep   = ["pins", "pin_order", "outline", "placement"]
 except = ["_25248_", "_25264_", "_25280_", "_25288_", "_25302_", "_25327_", "_25351_", "_25375_", "_25390_", "_25413_", "_25435_", "_25442_", "_25464_", "_25486_"]
 reason = "the next-state gates of 14 of the 32 read-data register bits take the stall counters, and the ECO rebuilds them; every other 1.0 cell keeps its place"
 
+# ECO targets against the 1.0 top (R018: setup 82.9 ps, hold 9.6 ps): not
+# more than 10 ps below, and not negative, with no 1.0 cell moved and at
+# most 1.5 times the plan's revised estimate of added cells. Removed cells
+# and the global route are judged by make check-eco.
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.0729
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 1616
+
 # ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
