@@ -26,3 +26,17 @@ kotare_cmp,setup_slack_ns,0.082855
 kotare_cmp,synth_cells,20562
 kotare_cmp,timed_endpoints,31044
 kotare_cmp,wire_length_um,317418
+kotare_cmp-1.1,bench_objects_per_kcycle,8000
+kotare_cmp-1.1,cell_area_um2,4919.48
+kotare_cmp-1.1,core_area_um2,53311.8
+kotare_cmp-1.1,die_area_um2,53985.1
+kotare_cmp-1.1,excepted_endpoints,256
+kotare_cmp-1.1,exceptions,14
+kotare_cmp-1.1,hold_slack_ns,0.009573
+kotare_cmp-1.1,max_delays_ns,1
+kotare_cmp-1.1,period_ns,1
+kotare_cmp-1.1,power_mw,191.542
+kotare_cmp-1.1,setup_slack_ns,0.082365
+kotare_cmp-1.1,synth_cells,21260
+kotare_cmp-1.1,timed_endpoints,31572
+kotare_cmp-1.1,wire_length_um,339433
