@@ -317,3 +317,30 @@ corner. The flat block reads the same SPEF that the model was written from,
 so the comparison judges the model alone. Every port must agree within
 5 ps, and the check fails on ``rst_n`` of the top for the reason above,
 which is listed as a known miss of the release.
+
+8. Release 1.1
+==============
+
+Release 1.1 keeps the outline, the pins, their order and the lanes of 1.0,
+so the chip places it as section 1 gives. Its views are in
+``build/handoff/kotare_cmp-1.1``, written as 1.0's are. The following table
+gives what changes for the chip, from the release run R020.
+
+================================  ==========================================================
+Item                              Release 1.1
+================================  ==========================================================
+ID                                0x4B430002. Software reads LANEn_STALLS where ID bits 15:0
+                                  are 2 or more (Interface Specification, section 8.2)
+New registers                     LANE0_STALLS to LANE3_STALLS at 0x11C to 0x14C
+Scan chains 16, 17 and 18         2,329 flops each, inverted. A full load takes 2,329 shift
+                                  cycles, 23.29 us at 100 MHz. The other chains are 1.0's
+Scan shift, flat                  +191.4 ps setup at SS, +9.6 ps hold at FF
+Clock insertion, ``clk`` at SS    Top registers 305.6 to 365.1 ps, mean 321.8 ps (1.0:
+                                  312.4 to 362.7 ps, mean 318.9 ps). The lanes as in 1.0
+Power, workload, TT               191.5 mW for the block (est.), 191.3 mW in 1.0
+Timing views                      Written again from the ECO's database, one corner a
+                                  session, and compared with the flat block as in 1.0
+================================  ==========================================================
+
+After a shift, ``rst_n`` must be asserted before the block is used, since
+the shift also overwrites the stall counters.

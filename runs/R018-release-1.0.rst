@@ -21,7 +21,7 @@ took 45 minutes.
 Sign-off reads the lock from outside the project, so the lock check had
 nothing to judge in a clone outside it, and it passed in R014. The final
 DEF and GDS files of both levels are byte for byte those of the build of
-R014 (SHA-256 ``2efa2607...`` for the lane DEF and ``1fb75963...``
+R014 (SHA-256 ``2efa2607...`` for the lane DEF and ``1fb7596a...``
 for the top DEF). The integration notes' clock insertion at TT and the
 pin table were measured on that build, which is the same layout.
 

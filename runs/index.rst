@@ -51,6 +51,10 @@ R016   1eb5994  cmp_lane    RC trial      +33.5 ps     0         +8.7 ps   0    
 R017   1eb5994  both        RC studies    n/a          n/a       n/a       n/a       n/a    M6 split and trees, none kept
 R018   7ad4b39  cmp_lane    release run   +48.8 ps     0         +10.7 ps  0         0      SIGNOFF PASS --release, same DEF
 R018   7ad4b39  kotare_cmp  release run   +82.9 ps     0         +9.6 ps   0         0      SIGNOFF PASS --release, 4 own misses
+R019   cdb887f  1.1 top     ECO trials    +82.4 ps     0         +9.6 ps   0         0      7 forms, 1,098 added, 14 removed
+R020   67be353  cmp_lane    release run   +48.8 ps     0         +10.7 ps  0         0      SIGNOFF PASS --release, same DEF
+R020   67be353  kotare_cmp  release run   +82.9 ps     0         +9.6 ps   0         0      SIGNOFF PASS --release, same DEF
+R020   67be353  1.1 top     release run   +82.4 ps     0         +9.6 ps   0         0      SIGNOFF PASS --release, 5 own misses
 =====  =======  ==========  ============  ===========  ========  ========  ========  =====  ==============================
 
 2. RTL Freeze
