@@ -68,8 +68,15 @@ set_output_delay {*}$core -min 0   $page_outputs
 set_input_delay  {*}$core -max 400 [get_ports rst_n]
 set_input_delay  {*}$core -min 0   [get_ports rst_n]
 
-# Scan chains 0 to 18 and the enable
-set core_chains {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18}
+# Scan chains and the enable: every chain but the AHB domain's chain 19, read from the
+# ports, so that the constraints serve each release's chain count.
+set bus_chains {19}
+set core_chains {}
+foreach port [get_ports {scan_in[*]}] {
+    if {[regexp {\[([0-9]+)\]$} [get_full_name $port] -> chain] && $chain ni $bus_chains} {
+        lappend core_chains $chain
+    }
+}
 set core_scan_inputs  [get_ports [concat scan_en [lmap chain $core_chains {format {scan_in[%d]} $chain}]]]
 set core_scan_outputs [get_ports [lmap chain $core_chains {format {scan_out[%d]} $chain}]]
 set_input_delay  {*}$core -max 400 $core_scan_inputs

@@ -50,7 +50,15 @@ set_timing_derate -late  1.10 -cell_delay $banks
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 
-set core_chains {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18}
+# Scan chains: every chain but the AHB domain's chain 19, read from the
+# ports, so that the constraints serve each release's chain count.
+set bus_chains {19}
+set core_chains {}
+foreach port [get_ports {scan_in[*]}] {
+    if {[regexp {\[([0-9]+)\]$} [get_full_name $port] -> chain] && $chain ni $bus_chains} {
+        lappend core_chains $chain
+    }
+}
 set core_inputs [get_ports [concat in*_valid in*_data* in*_keep* in*_start in*_crossing* page_ready scan_en \
                                 [lmap chain $core_chains {format {scan_in[%d]} $chain}]]]
 set core_outputs [get_ports [concat in*_ready page_valid page_data* page_last \

@@ -16,7 +16,14 @@ source flow/config/place.tcl
 source flow/config/scan.tcl
 
 set design     $::env(DESIGN)
-set stage_dir  build/$design/place
+# A release built beside the first one keeps its stages in a folder of its
+# own; the level's name, and so its settings, stay the same.
+if {[info exists ::env(LEVEL_DIR)]} {
+    set level_dir $::env(LEVEL_DIR)
+} else {
+    set level_dir build/$design
+}
+set stage_dir  $level_dir/place
 set sdc_file   $::env(SDC)
 
 # ----------------------------------------------------------------------------

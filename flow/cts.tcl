@@ -7,8 +7,8 @@ source flow/common.tcl
 source flow/config/$design.tcl
 source flow/stages.tcl
 
-set place_dir build/$design/place
-set cts_dir   build/$design/cts
+set place_dir $level_dir/place
+set cts_dir   $level_dir/cts
 open_corner_stage $place_dir 8_placed
 set block [ord::get_db_block]
 

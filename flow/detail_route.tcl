@@ -7,7 +7,7 @@ source flow/common.tcl
 source flow/config/$design.tcl
 source flow/stages.tcl
 
-set route_dir build/$design/route
+set route_dir $level_dir/route
 set ::clock_tree_built 1
 open_corner_stage $route_dir 2_global
 

@@ -10,8 +10,8 @@ source flow/stages.tcl
 
 # The stage reads the detailed route and writes its own folder. Both can be
 # moved, so that a broken copy can be repaired away from the build.
-set from_dir build/$design/route
-set eco_dir  build/$design/eco
+set from_dir $level_dir/route
+set eco_dir  $level_dir/eco
 if {[info exists ::env(ECO_FROM)]} {
     set from_dir $::env(ECO_FROM)
 }

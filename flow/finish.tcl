@@ -7,8 +7,8 @@ source flow/common.tcl
 source flow/config/$design.tcl
 source flow/stages.tcl
 
-set eco_dir   build/$design/eco
-set final_dir build/$design/final
+set eco_dir   $level_dir/eco
+set final_dir $level_dir/final
 set ::clock_tree_built 1
 open_corner_stage $eco_dir 1_eco
 

@@ -7,8 +7,8 @@ source flow/common.tcl
 source flow/config/$design.tcl
 source flow/stages.tcl
 
-set cts_dir   build/$design/cts
-set route_dir build/$design/route
+set cts_dir   $level_dir/cts
+set route_dir $level_dir/route
 set ::clock_tree_built 1
 open_corner_stage $cts_dir 1_cts
 

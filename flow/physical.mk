@@ -44,11 +44,16 @@ NETLIST_kotare_cmp = $(TOP_NETLIST)
 
 # $(call layout_stage,LEVEL,SCRIPT,FOLDER,LOG[,VARIABLES]) runs one stage
 # script with its level's netlist and constraints, and keeps its log in
-# FOLDER/logs with the time and peak memory.
+# FOLDER/logs with the time and peak memory. A later release of a level
+# builds in build/LEVEL-RELEASE with the level's name, settings and
+# constraints (DESIGN_OF_LEVEL-RELEASE names the level).
+design_of = $(or $(DESIGN_OF_$(1)),$(1))
+
 define layout_stage
 	@mkdir -p $(3)/logs
 	@echo "layout: $(1) $(4)"
-	@DESIGN=$(1) SDC=constraints/$(1).func.sdc NETLIST=$(NETLIST_$(1)) $(5) \
+	@DESIGN=$(call design_of,$(1)) LEVEL_DIR=build/$(1) SDC=constraints/$(call design_of,$(1)).func.sdc \
+	    NETLIST=$(NETLIST_$(1)) $(5) \
 	    /usr/bin/time -f '$(4): %e s, %M KB' -a -o $(3)/logs/usage.txt \
 	    $(PNR) $(2) > $(3)/logs/$(4).log 2>&1 || { tail -n 30 $(3)/logs/$(4).log; exit 1; }
 endef

@@ -207,6 +207,28 @@ if {$design eq "cmp_lane"} {
             error "top flops on unexpected clock $clock"
         }
     }
+    # Core chains are the scan ports that neither a lane nor the AHB domain
+    # owns, ordered from west to east by their input pins.
+    set lane_chains [expr {[llength [macros_of $top_lane_master]] * $top_lane_chain_count}]
+    set keyed {}
+    foreach bterm [$block getBTerms] {
+        if {![regexp {^scan_in\[([0-9]+)\]$} [$bterm getName] -> number]} {
+            continue
+        }
+        if {$number < $lane_chains || $number in $top_bus_chains} {
+            continue
+        }
+        set box [$bterm getBBox]
+        lappend keyed [list [expr {([$box xMin] + [$box xMax]) / 2}] $number]
+    }
+    set top_core_chains {}
+    foreach item [lsort -integer -index 0 $keyed] {
+        lappend top_core_chains [lindex $item 1]
+    }
+    if {[llength $top_core_chains] == 0} {
+        error "no scan port is left for the core domain"
+    }
+    puts "scan: core chains from west to east: $top_core_chains"
     set strips [split_by_x [dict get $flops_by_clock $top_core_clock] [llength $top_core_chains]]
     foreach number $top_core_chains strip $strips {
         dict set chains $number [chain_order $strip]

@@ -61,7 +61,7 @@ check-margins-lane: build/cmp_lane/place/reports/timing.rpt
 check-margins-top: build/kotare_cmp/place/reports/timing.rpt
 
 check-margins-%:
-	@CHECK_LEVEL=$(LEVEL_$*) CHECK_REPORT=$(call check_report,margins,$*) MARGIN_DIR=build/$(LEVEL_$*) \
+	@CHECK_LEVEL=$(LEVEL_$*) CHECK_REPORT=$(call check_report,margins,$*) MARGIN_DIR=$(LEVEL_DIR_$*) \
 	    MARGIN_PLACE_PS=$(MARGIN_PLACE_PS) MARGIN_CTS_PS=$(MARGIN_CTS_PS) MARGIN_ROUTE_PS=$(MARGIN_ROUTE_PS) \
 	    tclsh scripts/check_margins.tcl
 

@@ -71,6 +71,11 @@ foreach {side layer index patterns} $top_follow_groups {
 foreach {side layer from to patterns} $top_pin_groups {
     place_pin_group $side $layer $from $to $patterns
 }
+foreach {side layer from to patterns} $top_added_pin_groups {
+    if {[llength [ordered_ports $patterns]] > 0} {
+        place_pin_group $side $layer $from $to $patterns
+    }
+}
 check_all_pins_placed
 
 save_stage 1_floorplan

@@ -229,6 +229,13 @@ if {$design eq "cmp_lane"} {
     foreach {side layer from to patterns} $top_pin_groups {
         lappend groups [list $side $layer $from $to $patterns]
     }
+    # A group of a later release's ports stands only where the netlist has
+    # one of them.
+    foreach {side layer from to patterns} $top_added_pin_groups {
+        if {[llength [port_names $patterns]] > 0} {
+            lappend groups [list $side $layer $from $to $patterns]
+        }
+    }
 }
 
 set grouped {}
@@ -509,6 +516,19 @@ if {$design eq "cmp_lane"} {
     set expected_chains {}
     for {set number 0} {$number < 4 * $top_lane_chain_count} {incr number} {
         dict set expected_chains $number lane
+    }
+    # Every scan port that no lane and not the AHB domain owns holds a core
+    # chain, as the stitch reads them.
+    set top_core_chains {}
+    foreach name [port_names {scan_in*}] {
+        if {[regexp {^scan_in\[([0-9]+)\]$} $name -> number] &&
+            $number >= 4 * $top_lane_chain_count && $number ni $top_bus_chains} {
+            lappend top_core_chains $number
+        }
+    }
+    set top_core_chains [lsort -integer $top_core_chains]
+    if {[llength $top_core_chains] == 0} {
+        fail "no core-domain scan port"
     }
     foreach number $top_core_chains {
         dict set expected_chains $number $top_core_clock

@@ -5,7 +5,8 @@
 # ============================================================================
 """Usage: scripts/scan_chains.py --top MODULE --netlist FILE... --library FILE...
        [--chain-clock RANGE=PORT]... [--chain-through RANGE=INSTANCE]...
-       [--header FILE] [--report FILE]"""
+       [--max-flops N] [--balanced RANGE,RANGE]... [--header FILE] [--report FILE]
+       [--order FILE]"""
 
 import argparse
 import re
@@ -335,6 +336,7 @@ class Chain:
         self.inversions = 0
         self.clocks = set()
         self.through = []
+        self.order = []
         self.problem = None
 
     @property
@@ -453,6 +455,7 @@ class Tracer:
                     raise Failure(f"flop {instance} is also on chain {owner[instance]}")
                 visited.add(instance)
                 owner[instance] = chain.number
+                chain.order.append(instance)
                 chain.flops += 1
                 chain.inversions += 1
                 port, edge = self.clock_root(view, pins.get("CLK", "'x"))
@@ -534,6 +537,27 @@ def check_expectations(chains, clock_rules, through_rules):
     return problems
 
 
+def check_lengths(chains, max_flops, balanced_sets):
+    """A bound on every chain's flops, and sets of chains whose counts must
+    lie within one flop of each other."""
+    problems = []
+    if max_flops is not None:
+        for chain in chains:
+            if not chain.problem and chain.flops > max_flops:
+                problems.append(f"chain {chain.number}: {chain.flops} flops, more than {max_flops}")
+    by_number = {chain.number: chain for chain in chains}
+    for text in balanced_sets:
+        numbers = [number for part in text.split(",") for number in chain_range(part)]
+        missing = [number for number in numbers if number not in by_number or by_number[number].problem]
+        if missing:
+            problems.append(f"chains {text}: no traced chain {missing[0]}")
+            continue
+        counts = [by_number[number].flops for number in numbers]
+        if max(counts) - min(counts) > 1:
+            problems.append(f"chains {text}: {min(counts)} to {max(counts)} flops, not within one flop")
+    return problems
+
+
 # ----------------------------------------------------------------------------
 # Outputs
 # ----------------------------------------------------------------------------
@@ -579,8 +603,11 @@ def main():
     parser.add_argument("--library", action="append", required=True, type=Path)
     parser.add_argument("--chain-clock", action="append", default=[])
     parser.add_argument("--chain-through", action="append", default=[])
+    parser.add_argument("--max-flops", type=int)
+    parser.add_argument("--balanced", action="append", default=[])
     parser.add_argument("--header", type=Path)
     parser.add_argument("--report", type=Path)
+    parser.add_argument("--order", type=Path)
     args = parser.parse_args()
 
     try:
@@ -595,9 +622,16 @@ def main():
         tracer = Tracer(Design(modules, library))
         chains, problems = tracer.module_chains(args.top)
         problems = problems + check_expectations(chains, args.chain_clock, args.chain_through)
+        problems = problems + check_lengths(chains, args.max_flops, args.balanced)
     except (Failure, OSError, ValueError, IndexError) as failure:
         print(f"scan chains: FAIL cannot trace: {failure}")
         return 1
+
+    if args.order:
+        # Each chain's own flops from scan_out back to scan_in, one a line
+        args.order.parent.mkdir(parents=True, exist_ok=True)
+        args.order.write_text("".join(f"{chain.number} {index} {instance}\n" for chain in chains
+                                      for index, instance in enumerate(chain.order)))
 
     lines = report_lines(args.top, chains, problems)
     print("\n".join(lines))

@@ -3,9 +3,13 @@
 # scan_fault.py
 # Netlist copy with one scan chain fault
 # ============================================================================
-"""Usage: scripts/scan_fault.py NETLIST OUT (--cut N | --swap N M | --reclock N PORT)
+"""Usage: scripts/scan_fault.py NETLIST OUT (--cut N | --swap N M | --reclock N PORT
+                                            | --move FLOP NEXT BEFORE)
 
-Flops are counted from 0 in the order of their SI pins in the file."""
+Flops are counted from 0 in the order of their SI pins in the file. --move
+takes instance names: FLOP leaves its chain, whose next flop NEXT (towards
+scan_out) then reads FLOP's scan input, and joins the chain of BEFORE just
+ahead of it, so one chain loses a flop and another gains one."""
 
 import argparse
 import re
@@ -25,9 +29,13 @@ def main():
     fault.add_argument("--cut", type=int, metavar="N")
     fault.add_argument("--swap", type=int, nargs=2, metavar=("N", "M"))
     fault.add_argument("--reclock", nargs=2, metavar=("N", "PORT"))
+    fault.add_argument("--move", nargs=3, metavar=("FLOP", "NEXT", "BEFORE"))
     args = parser.parse_args()
 
     text = args.netlist.read_text()
+    if args.move:
+        move(args, text)
+        return
     pins = list(SI_PIN.finditer(text))
     if args.reclock:
         reclock(args, text, pins)
@@ -73,6 +81,37 @@ def reclock(args, text, pins):
         sys.exit(f"scan_fault: flop {index} is already on {port}")
     write(args, text[:clock.start()] + f".CLK({port})" + text[clock.end():])
     print(f"scan_fault: flop {index}: CLK {clock.group(1).strip()} -> {port}")
+
+
+def si_pin(text, name):
+    """The SI pin match of one instance, found by its name."""
+    declared = re.search(rf"\s{re.escape(name)}\s*\(", text)
+    if declared is None:
+        sys.exit(f"scan_fault: no instance {name}")
+    end = text.index(";", declared.end())
+    pin = SI_PIN.search(text, declared.end(), end)
+    if pin is None:
+        sys.exit(f"scan_fault: {name} has no SI pin")
+    return pin
+
+
+def move(args, text):
+    flop, following, before = args.move
+    pins = {name: si_pin(text, name) for name in (flop, following, before)}
+    if len({pin.start() for pin in pins.values()}) != 3:
+        sys.exit(f"scan_fault: {flop}, {following} and {before} are not three flops")
+    nets = {name: pin.group(1) for name, pin in pins.items()}
+    new = {following: nets[flop], flop: nets[before], before: nets[following]}
+    pieces = []
+    last = 0
+    for name in sorted(new, key=lambda name: pins[name].start()):
+        pieces.append(text[last:pins[name].start()])
+        pieces.append(f".SI({new[name]})")
+        last = pins[name].end()
+    pieces.append(text[last:])
+    write(args, "".join(pieces))
+    for name in (following, flop, before):
+        print(f"scan_fault: {name}: SI {nets[name].strip()} -> {new[name].strip()}")
 
 
 def write(args, text):

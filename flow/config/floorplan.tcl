@@ -162,3 +162,14 @@ set top_pin_groups [list \
     north  M5  [expr {$lane_x(3) + 10.0}]   [expr {$lane_x(3) + 82.0}] \
         {scan_out[15] scan_in[15] scan_out[14] scan_in[14] scan_out[13] scan_in[13] scan_out[12] scan_in[12]} \
 ]
+
+# Ports that a later release adds, each group beside the scan pins of the
+# first release, so that every earlier pin keeps its place. A group none of
+# whose ports the netlist has is left out: release 1.2's core chains 20 and
+# 21 west of the top region, 22 and 23 east of it, over the lanes' margins.
+set top_added_pin_groups [list \
+    north  M5  [expr {$top_region_x - 3.5}]  [expr {$top_region_x - 0.5}] \
+        {scan_in[20] scan_out[20] scan_in[21] scan_out[21]} \
+    north  M5  [expr {$top_region_x1 + 0.5}] [expr {$top_region_x1 + 3.5}] \
+        {scan_in[22] scan_out[22] scan_in[23] scan_out[23]} \
+]

@@ -23,9 +23,11 @@ set scan_enable_port       scan_en
 set lane_chain_count       4
 set lane_chain_clock       clk
 
-# Top chains 0 to 15 pass through the lanes, four a lane.
+# Top chains 0 to 15 pass through the lanes, four a lane, and chain 19 holds
+# the AHB domain. Every other chain of the netlist's scan ports holds the
+# core domain: the stitch reads their count from the ports and gives them
+# strips from west to east in the order of their pins.
 set top_lane_chain_count   4
-set top_core_chains        {16 17 18}
 set top_core_clock         clk
 set top_bus_chains         {19}
 set top_bus_clock          hclk
