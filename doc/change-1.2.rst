@@ -23,7 +23,11 @@ the hardened ``cmp_lane`` of 1.0, with its netlist, LEF, GDS and timing
 views unchanged.
 
 The RTL change is a patch in ``eco/`` that the build applies after the 1.1
-patches to a copy of the sources. The top's layout scripts, settings and
+patches to a copy of the sources. It widens the scan ports and rewrites the
+comment at the ID value, and changes nothing else. A testbench patch
+follows it: the 1.1 testbench takes the scan width from one constant, and
+on RTL checks that the design's scan ports are that wide and that every
+``scan_out`` bit stays low while ``scan_en`` is low. The top's layout scripts, settings and
 constraints serve all three releases, and releases 1.0 and 1.1 rebuild byte
 for byte from the same checkout (lane DEF 2efa2607, 1.0 top DEF 1fb7596a,
 1.1 top DEF b68d711c). The stitch and the constraints read the number of
@@ -60,9 +64,20 @@ ends lie at the north edge. The chains take the strips in the order of their
 For 1.0 the same rule gives 16, 17 and 18, as before. A chain never ends on a
 synchronizer's first stage.
 
-The longest chain of the block then holds 999 flops, where 1.1's hold 2,329.
-A full scan load takes 999 shift cycles, or 9.99 us at 100 MHz, against
-23.29 us for 1.0 and 1.1.
+The longest chain of the block then holds 999 flops, where 1.0's hold 2,285
+and 1.1's 2,329. A full scan load takes 999 shift cycles, or 9.99 us at
+100 MHz, against 22.85 us for 1.0 and 23.29 us for 1.1.
+
+Neither mode times a change of ``scan_en``: the functional constraints
+hold it at 0 and the shift constraints at 1. A tester must therefore
+change it only with both clocks stopped, or at least one shift period
+(10 ns) before the next clock edge, and pulse one clock domain in each
+capture cycle, because captures between ``clk`` and ``hclk`` are not timed.
+A shift leaves both domains in shifted states, so ``rst_n`` and ``hresetn``
+must both be asserted, each for its minimum length, before the block is
+used again. The interface specification, section 11, states both rules.
+This is unchanged from 1.0, and no testbench runs a capture or a reset
+after a shift.
 
 3. Pins
 =======
@@ -82,14 +97,15 @@ Pin             x (um)       Pin             x (um)
 ==============  ===========  ==============  ===========
 
 The groups are spread over 3 um as the 1.0 groups beside them are, between
-the top region's edge and lane 1's last scan pin (191.3 um) in the west and
-lane 2's first (340.9 um) in the east. The pin table of the integration
-notes lists every pin of each release.
+the top region's edge and lane 1's last scan pin (186.780 um) in the west
+and lane 2's first (345.420 um) in the east. The pin tables of the
+integration notes (``doc/integration_pins.rst`` for 1.0 and 1.1,
+``doc/integration_pins-1.2.rst`` for 1.2) list every pin.
 
-The middle strips (chains 16, 17 and 18) end 45 to 65 um from their pins.
-In shift mode these nets have 4 ns of budget each way at 100 MHz. In
-functional mode ``scan_en`` is held at 0, and the scan ports keep 1.0's
-budgets of 400 ps on ``clk``.
+In the first placement the chain ends lie 30 to 70 um from their pins, the
+farthest being chain 17's (68 and 70 um). In functional mode ``scan_en`` is
+held at 0 but the scan ports keep 1.0's budgets of 400 ps on ``clk``, and
+that budget binds. In shift mode they have 4 ns each way at 100 MHz.
 
 4. Floorplan and settings
 =========================

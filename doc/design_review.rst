@@ -125,3 +125,45 @@ E12   A scan shift leaves the counters at shifted        low       The interface
       values, and the spec did not say a reset must                requires a core reset after a shift.
       follow.
 ====  =================================================  ========  ==============================================  ============================
+
+3. Release 1.2 Findings
+=======================
+
+The release 1.2 plan was reviewed before the release run, with the
+requirements, the change and the plan, by a reviewer who had no part in
+them. The review hunted faults in shift timing and hold, mode changes and
+the pin frame, and found no high-severity fault. Each row gives the failing
+case, its severity, the fix now in the Interface Specification or the
+Release 1.2 Change and Implementation Plan, and the test or run that covers
+it.
+
+The table lists every finding.
+
+====  =================================================  ========  ==============================================  ============================
+Row   Failing case                                       Severity  Fix, or reason for none                         Covered by
+====  =================================================  ========  ==============================================  ============================
+F1    Neither mode times a change of scan_en, so a late  medium    Not changed, as in 1.0: the shift constraints   None: no capture mode is
+      fall before the capture edge, at the flops' SE or            hold scan_en at 1. The capture rules (scan_en   timed or simulated
+      the clock gates' SE, shows in no report. Captures            settled one shift period before an edge, one
+      between clk and hclk are not timed either.                   domain a capture cycle) are now in the
+                                                                   interface specification, section 11, and the
+                                                                   switch is listed as a weakness.
+F2    After a shift only rst_n was required, so the AHB  medium    Both resets are now required after a shift,     None: no testbench resets
+      domain (chain 19) can start in a shifted state,              each for its minimum length (interface          after a shift; listed as a
+      write SCRATCH or answer ERROR with no transfer.              specification, section 11).                     weakness
+F3    The plan gave chain ends 45 to 65 um from their    low       The plan gives the measured distances and the   Sign-off slack of the scan
+      pins and the 4 ns shift budget. The placed ends              binding budget.                                 ports in both modes (R021)
+      lie 30 to 70 um away, and the 400 ps functional
+      budget on clk binds.
+F4    The plan gave the pin-group ends (191.3 and 340.9  low       The plan gives the pins, scan_out[7] at         Floorplan check, 1.2 pin
+      um) as the nearest lane scan pins.                           186.780 um and scan_out[11] at 345.420 um.      table
+F5    The plan gave 23.29 us as 1.0's scan load, which   low       The plan and the interface specification give   Chain trace of the 1.0 and
+      holds 2,285 flops a chain (22.85 us).                        each release's load.                            1.2 netlists
+F6    The interface specification kept 20 scan ports,    low       Port table, chain table with each release's     Sign-off design check reads
+      three core chains and 'software tells the                    lengths, and the ID sentence, which now speaks  the specification; bench-1.2
+      releases apart by ID', which 1.1 and 1.2 now                 of register maps, are updated. The plan names   reads ID
+      share.                                                       the 1.2 pin table.
+F7    The plan did not describe the testbench patch,     low       The plan describes the testbench patch. The     bench-1.2, bench-1.2-demo,
+      and the RTL patch also edits the comment at the              comment edit is kept, because it changes no     check-xprop
+      ID value.                                                    function and states the value's revision.
+====  =================================================  ========  ==============================================  ============================

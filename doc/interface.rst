@@ -49,8 +49,9 @@ Port                   Dir    Width   Clock  Description
 ``hresetn``            in     1       hclk   AHB-Lite reset, active low
 ``hsel`` .. ``hresp``  n/a    n/a     hclk   AHB-Lite slave signals (section 8)
 ``scan_en``            in     1       n/a    Scan shift enable
-``scan_in``            in     20      n/a    Scan chain inputs
-``scan_out``           out    20      n/a    Scan chain outputs, low in the RTL
+``scan_in``            in     24      n/a    Scan chain inputs, 20 bits before release 1.2
+``scan_out``           out    24      n/a    Scan chain outputs, low in the RTL, 20 bits before
+                                             release 1.2
 =====================  =====  ======  =====  ===============================================
 
 2.2 Lane partition
@@ -393,7 +394,7 @@ Offset  Name            Access  Reset       Description
 ======  ==============  ======  ==========  ===================================================
 0x000   ID              RO      0x4B430002  Bits 31:16 0x4B43, the block. Bits 15:0 the
                                             register map's revision: 1 in release 1.0
-                                            (0x4B430001), 2 from release 1.1.
+                                            (0x4B430001), 2 in releases 1.1 and 1.2.
 0x004   SCRATCH         RW      0x00000000  Free for software, hclk domain
 0x008   BRIDGE          RO      n/a         Bit 0 CORE_RESET: the core domain is in reset
 0x100   CTRL            WO      n/a         Bits 3:0 FLUSH: write 1 to request a flush of
@@ -440,8 +441,9 @@ register bridge like the lane counters. They behave as follows.
 - A lane that is held off by ``page_ready``, or by a stream that compresses
   worse than 5:2, counts every edge that its source offers a beat and waits.
 
-Software tells the releases apart by ID bits 15:0. A later revision only
-adds registers, so LANEn_STALLS is present where that field is 2 or more.
+Software tells the register maps apart by ID bits 15:0. A later revision
+only adds registers, so LANEn_STALLS is present where that field is 2 or
+more. Release 1.2 changes no register, so it keeps revision 2.
 
 Core-domain registers occupy 0x100 to 0x1FF. The gaps between them and every
 address from 0x200 up read zero. Writes to read-only registers are ignored
@@ -519,11 +521,34 @@ apply.
 11. Scan
 ========
 
-Every flip-flop is a scan flip-flop with a synchronous reset. Top chains 0 to
-15 are the lanes' chains (lane N owns chains 4N to 4N + 3), chains 16 to 18
-are the top's ``clk`` chains, and chain 19 is its ``hclk`` chain. ASAP7 scan
+Every flip-flop is a scan flip-flop with a synchronous reset. ASAP7 scan
 flip-flops have only an inverting output, so a chain may invert its data.
-In the RTL the scan outputs are low and the scan inputs are unused.
+In the RTL the scan outputs are low and the scan inputs are unused. Shift
+runs at up to 100 MHz on ``clk`` and ``hclk`` with ``scan_en`` high.
 
-A shift overwrites every register, the counters of LANEn_STALLS included.
-After a shift, ``rst_n`` must be asserted before the block is used again.
+The top's chains are given in the following table. Release 1.2 adds chains
+20 to 23 and spreads the top's ``clk`` flops over seven chains in place of
+three. The polarity of each chain follows from the final netlist and is
+listed in the release notes.
+
+======  ========  ==========================  ==============  ==========
+Chain   Clock     Holds                       Flops, 1.0/1.1  Flops, 1.2
+======  ========  ==========================  ==============  ==========
+0-15    ``clk``   lane N owns 4N to 4N+3      986 or 987      986 or 987
+16-18   ``clk``   the top's ``clk`` flops     2,285 / 2,329   998
+19      ``hclk``  the top's ``hclk`` flops    114             114
+20-23   ``clk``   the top's ``clk`` flops     absent          998 or 999
+======  ========  ==========================  ==============  ==========
+
+A full load takes as many shift cycles as the longest chain holds: 2,329 in
+release 1.1 and 999 in release 1.2.
+
+A shift overwrites every register, the counters of LANEn_STALLS and the
+AHB domain's registers included. After a shift, ``rst_n`` and ``hresetn``
+must both be asserted, each for its minimum length (section 9), before the
+block is used again.
+
+Neither mode times a change of ``scan_en``. It must change only while both
+clocks are stopped, or at least one shift period (10 ns) before the next
+edge of either clock. A capture cycle pulses one of ``clk`` and ``hclk``,
+because paths between the two domains are not timed.
