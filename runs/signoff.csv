@@ -40,3 +40,17 @@ kotare_cmp-1.1,setup_slack_ns,0.082365
 kotare_cmp-1.1,synth_cells,21260
 kotare_cmp-1.1,timed_endpoints,31572
 kotare_cmp-1.1,wire_length_um,339433
+kotare_cmp-1.2,bench_objects_per_kcycle,8000
+kotare_cmp-1.2,cell_area_um2,4946.45
+kotare_cmp-1.2,core_area_um2,53311.8
+kotare_cmp-1.2,die_area_um2,53985.1
+kotare_cmp-1.2,excepted_endpoints,256
+kotare_cmp-1.2,exceptions,14
+kotare_cmp-1.2,hold_slack_ns,0.010991
+kotare_cmp-1.2,max_delays_ns,1
+kotare_cmp-1.2,period_ns,1
+kotare_cmp-1.2,power_mw,191.78
+kotare_cmp-1.2,setup_slack_ns,0.059084
+kotare_cmp-1.2,synth_cells,21790
+kotare_cmp-1.2,timed_endpoints,31580
+kotare_cmp-1.2,wire_length_um,327568
