@@ -3,9 +3,9 @@
 .. Release 1.2 change and implementation plan
 .. ============================================================================
 
-===================================================
+=====================================================
 Kotare-CMP Release 1.2 Change and Implementation Plan
-===================================================
+=====================================================
 
 1. Change
 =========
@@ -87,14 +87,14 @@ on M5 at the north edge, beside the top region's scan pins, two chains west
 of the region over lane 1's north margin and two chains east of it over
 lane 2's. The following table gives their planned centres.
 
-==============  ===========  ==============  ===========
-Pin             x (um)       Pin             x (um)
-==============  ===========  ==============  ===========
-``scan_in[20]``   193.452    ``scan_in[22]``   331.788
-``scan_out[20]``  194.172    ``scan_out[22]``  332.556
-``scan_in[21]``   194.940    ``scan_in[23]``   333.276
-``scan_out[21]``  195.708    ``scan_out[23]``  334.044
-==============  ===========  ==============  ===========
+================  ========  ================  ========
+Pin               x (um)    Pin               x (um)
+================  ========  ================  ========
+``scan_in[20]``   193.452   ``scan_in[22]``   331.788
+``scan_out[20]``  194.172   ``scan_out[22]``  332.556
+``scan_in[21]``   194.940   ``scan_in[23]``   333.276
+``scan_out[21]``  195.708   ``scan_out[23]``  334.044
+================  ========  ================  ========
 
 The groups are spread over 3 um as the 1.0 groups beside them are, between
 the top region's edge and lane 1's last scan pin (186.780 um) in the west

@@ -33,6 +33,14 @@ is placed, repaired and routed while every cell of the base keeps its
 place. Its settings are in ``flow/config/functional_eco.tcl``, and its
 make rules in ``flow/functional_eco.mk``.
 
+A later release of a level can also be implemented again in a folder of
+its own (``build/LEVEL-RELEASE``), with the level's scripts, settings and
+constraints and its own netlist: the stage runner passes ``LEVEL_DIR`` to
+every stage, and ``DESIGN_OF_LEVEL-RELEASE`` names the level. Release 1.2 of
+the top is built so (``flow/release_1_2.mk``). Pin groups of ports that only
+a later release has stand in ``top_added_pin_groups`` and are placed only
+where the netlist has those ports.
+
 Every stage reads the technology set-up, which ``make tech`` generates into
 ``build/tech/`` from the installed kit with ``flow/tech/make_tech.tcl``. The
 set-up only tightens the kit's own choices. It holds the following

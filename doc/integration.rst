@@ -344,3 +344,40 @@ Timing views                      Written again from the ECO's database, one cor
 
 After a shift, ``rst_n`` must be asserted before the block is used, since
 the shift also overwrites the stall counters.
+
+9. Release 1.2
+==============
+
+Release 1.2 is the top implemented again, with the function of 1.1 and 24
+scan chains. It keeps the outline, the lanes, the banks, the power grid
+and every pin of 1.0 at its place, and adds eight scan pins on the north
+edge, so the chip places it as section 1 gives. Its views are in
+``build/handoff/kotare_cmp-1.2``, written as 1.0's are, and its pins are
+listed in ``integration_pins-1.2.rst`` and ``integration_pins-1.2.csv``.
+The following table gives what changes for the chip, from run R021.
+
+================================  ==========================================================
+Item                              Release 1.2
+================================  ==========================================================
+ID                                0x4B430002, as 1.1, because the register map is 1.1's
+Scan ports                        ``scan_in[23:0]`` and ``scan_out[23:0]``. ``scan_in[20]``
+                                  to ``scan_out[21]`` at x = 193.452 to 195.708 um and
+                                  ``scan_in[22]`` to ``scan_out[23]`` at x = 331.788 to
+                                  334.044 um, on M5 at the north edge
+Scan chains                       16 to 18 and 20 to 23 hold the top's ``clk`` flops, 998
+                                  each and 999 in chain 23 (inverted, the others true).
+                                  Chains 0 to 15 and 19 are as in 1.0
+Test time                         A full load takes 999 shift cycles, 9.99 us at 100 MHz,
+                                  against 22.85 us for 1.0 and 23.29 us for 1.1
+Scan shift, flat                  +183.4 ps setup at SS, +10.7 ps hold at FF
+Clock insertion, ``clk`` at SS    Top registers 314.2 to 372.0 ps, mean 320.9 ps. The lanes'
+                                  registers 4.6 to 23.0 ps later on average
+Power, workload, TT               191.8 mW for the block (est.)
+Timing views                      Written from the 1.2 database, one corner a session, and
+                                  compared with the flat block as in 1.0
+================================  ==========================================================
+
+After a shift, ``rst_n`` and ``hresetn`` must both be asserted before the
+block is used. ``scan_en`` changes only while both clocks are stopped or at
+least one shift period before the next edge, and a capture cycle pulses one
+clock domain (Interface Specification, section 11).

@@ -204,7 +204,12 @@ chains and one ``hclk`` chain, and passes chains 0 to 15 through the lanes.
 No chain mixes clocks, and no chain ends on a synchronizer's first stage.
 From release 1.1, the 132 new flops of the stall counters join chains 16,
 17 and 18, 44 flops each, where each chain passes nearest the register
-block, so the three chains stay equal at 2,329 flops.
+block, so the three chains stay equal at 2,329 flops. Release 1.2 widens
+the scan ports to 24 and spreads the top's ``clk`` flops over seven chains
+(16 to 18 and 20 to 23) of 998 or 999, in strips from west to east taken
+in the order of the chains' pins. The stitch and the constraints read the
+number of core chains from the scan ports (Kotare-CMP Release 1.2 Change
+and Implementation Plan).
 
 Clock gates are ASAP7 ICG cells behind a wrapper, with SE on ``scan_en``. The
 wrapper also opens the gate while its domain's synchronized reset is

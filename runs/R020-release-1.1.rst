@@ -113,11 +113,11 @@ The following table gives the project's checks on the 1.1 top.
 Check                   Result                                                          Status
 ======================  ==============================================================  ======
 Scan shift              20 chains, 22,889 flops, chains 16 to 18 of 2,329 each          pass
-Four-state reset        1.1 RTL, 24 and 4 control outputs known after reset            pass
+Four-state reset        1.1 RTL, 24 and 4 control outputs known after reset             pass
 Flat timing             +56.3 ps setup SS, +9.6 ps hold FF; shift +191.4 and +9.6 ps    pass
-Clock insertion         mean at the lanes' registers within 30 ps of the top's           pass
+Clock insertion         mean at the lanes' registers within 30 ps of the top's          pass
 Equivalence tool        ECO netlist against the 1.1 RTL, exit 0                         pass
-Testbench               14 runs on the 1.1 RTL (its faulty designs run in CI)            pass
+Testbench               14 runs on the 1.1 RTL (its faulty designs run in CI)           pass
 ECO targets             14 1.0 cells removed                                            fail
 Timing model            ``rst_n`` 162 to 279 ps more setup slack in the model           fail
 RC estimate             1,414 of 1,846 nets over 50 um outside 10%                      fail
