@@ -56,6 +56,10 @@ R020   67be353  cmp_lane    release run   +48.8 ps     0         +10.7 ps  0    
 R020   67be353  kotare_cmp  release run   +82.9 ps     0         +9.6 ps   0         0      SIGNOFF PASS --release, same DEF
 R020   67be353  1.1 top     release run   +82.4 ps     0         +9.6 ps   0         0      SIGNOFF PASS --release, 5 own misses
 R021   65e76dd  1.2 top     sign-off      +59.1 ps     0         +11.0 ps  0         0      SIGNOFF PASS, recorded, 24 chains
+R022   d24e1cd  cmp_lane    release run   +48.8 ps     0         +10.7 ps  0         0      SIGNOFF PASS --release, same DEF
+R022   d24e1cd  kotare_cmp  release run   +82.9 ps     0         +9.6 ps   0         0      SIGNOFF PASS --release, same DEF
+R022   d24e1cd  1.1 top     release run   +82.4 ps     0         +9.6 ps   0         0      SIGNOFF PASS --release, same DEF
+R022   d24e1cd  1.2 top     release run   +59.1 ps     0         +11.0 ps  0         0      SIGNOFF PASS --release, 3 own misses
 =====  =======  ==========  ============  ===========  ========  ========  ========  =====  ==============================
 
 2. RTL Freeze
