@@ -187,7 +187,8 @@ no layout and a typical view only.
 5. Scan
 =======
 
-The block has 20 scan chains, all with ``scan_en`` as the shift enable.
+The block has 20 scan chains in releases 1.0 and 1.1, and 24 in release
+1.2 (section 9), all with ``scan_en`` as the shift enable.
 Chain N runs from ``scan_in[N]`` to ``scan_out[N]``. The chains of the
 final netlists of R018, as ``make check-scan-top`` traced them with
 ``scripts/scan_chains.py``, are given in the following table.
@@ -342,8 +343,9 @@ Timing views                      Written again from the ECO's database, one cor
                                   session, and compared with the flat block as in 1.0
 ================================  ==========================================================
 
-After a shift, ``rst_n`` must be asserted before the block is used, since
-the shift also overwrites the stall counters.
+After a shift, ``rst_n`` and ``hresetn`` must both be asserted before the
+block is used, since the shift also overwrites the stall counters and the
+AHB side's registers (Interface Specification, section 11).
 
 9. Release 1.2
 ==============
