@@ -47,38 +47,47 @@ configuration, which includes the locked top limits unchanged.
 2.1 Mix and count
 -----------------
 
-The mix follows the cells that the top's own logic uses most in the 1.2
-final layout (7,093 SDFHx1, 5,568 INVx1, 3,185 AO32x1, 1,178 BUFx4, 705
-AO221x1, 487 OA22x2, 358 OR2x2, 291 AND2x2, 291 AO21x1, 110 NAND2x1 and 59
-NOR2x1). A scan flop of the design's kind is the register of every spare
-change. Each cluster holds the following 16 spares, all in RVT.
+The spares serve the next release, whose change of function is to be made
+in metal alone (Kotare-CMP Architecture, section 13). They are sized for a
+change of the size of the 1.1 stall counters, which added 698 synthesized
+cells, 128 of them flops, and are about 2% of the top's placed cells. The
+mix follows the cells that the top's own logic uses most in the 1.2 final
+layout (7,093 SDFHx1, 5,568 INVx1, 3,185 AO32x1, 1,178 BUFx4, 705 AO221x1,
+487 OA22x2, 358 OR2x2, 291 AND2x2, 291 AO21x1, 110 NAND2x1 and 59 NOR2x1),
+with XOR gates and a tie-high cell added for counters and constants. A scan
+flop of the design's kind is the register of every spare change. Each
+cluster holds the following 25 spares, all in RVT.
 
 ===========  =====  ===============================================
 Cell         Count  Use in a change
 ===========  =====  ===============================================
-SDFHx1       3      register bits of a counter, flag or pipeline
+SDFHx1       5      register bits of a counter, flag or pipeline
 INVx1        3      inversion, polarity of a tied or open pin
-AO32x1       2      enable and select logic, hold-or-load of a bit
-AO221x1      1      two-way select with a clear
+AO32x1       3      enable and select logic, hold-or-load of a bit
+AO221x1      2      two-way select with a clear
+XOR2x2       2      counter and compare bits (XOR2x1's FF view lacks
+                    an arc)
+AND2x2       2      qualifiers
+NAND2x1      2      carry and compare terms
 OA22x2       1      gated terms
 OR2x2        1      any-of terms
-AND2x2       1      qualifiers
 AO21x1       1      set or carry terms
-NAND2x1      1      carry and compare terms
 NOR2x1       1      zero detect
 BUFx4        1      a repeater on a longer new net
+TIEHIx1      1      constant ones of the change
 ===========  =====  ===============================================
 
-There are 26 clusters, so 416 spares and 1,248 spare inputs. The 1.2 top
-holds 32,470 placed cells, and the spares add 1.3% to them. Each cluster
-has two TIELOx1 cells, one for the flops' pins and one for the gates'.
+There are 26 clusters, so 650 spares, 130 of them flops. The 1.2 top holds
+32,470 placed cells, and the spares add 2.0% to them. Each cluster has two
+further TIELOx1 cells that tie the spares' inputs, one for the flops' pins
+and one for the gates'.
 
-A change of the size of the 1.1 stall counters (698 synthesized cells, 128
-of them flops, near the register block) is larger than any one cluster. It
-takes the clusters of one column and its neighbours, which hold 96 to 128
-flops and about 540 gates, so such a change also needs the netlist of the
-counters to be written in these cells. Smaller fixes near any register
-need one cluster.
+A change of the stall counters' size (128 flops and about 570 gates) takes
+the flops of all 26 clusters, so it can be made in metal only if its logic
+is written in these cells and its flops may lie up to the width of the top
+region apart. Changes of up to five flops and twenty gates near any top
+register take one cluster, and changes of up to 20 flops take the four
+clusters of one free column.
 
 2.2 Places
 ----------
@@ -113,10 +122,13 @@ Each lane channel, at 1/3 and 2/3     4         link repeaters and link paths
 ====================================  ========  ===================================
 
 A cluster is packed around its point in rows of the placement grid, on
-free sites away from taps and macro halos. Every flop of the 1.2 top lies
-within 23.0 um of one of these 26 points (the farthest is a ready queue
-entry in the north strip). The target is 30 um, measured on the final
-layout from each flop to the centre of the nearest whole cluster.
+free sites away from taps and macro halos and with the placer's padding
+between cells. Every flop of the 1.2 top lies within 23.0 um of one of
+these 26 points (the farthest is a ready queue entry in the north strip).
+The target is 30 um, measured on the final layout in a straight line from
+each flop's centre to the centre of the nearest whole cluster. Measured as
+a route would run (along x, then y), the farthest flops of the north strip
+and the east column lie about 29 um away.
 
 2.3 Connections
 ---------------
@@ -126,7 +138,14 @@ spare flop's D, SI and SE pins are tied low, and its CLK pin joins the
 ``clk`` net before the tree is built, so that the tree builder drives it as
 a leaf. A spare flop with a tied clock pin is an unclocked register for the
 timer, which sign-off's check of the constraints refuses. Outputs are left
-open. The spares and tie cells are named ``spare_NN_K`` and
+open.
+
+A change that uses a spare flop in the ``hclk`` domain moves its clock pin
+to the nearest ``hclk`` leaf in metal. A used spare flop joins no chain
+unless the change also wires its SI and SE, and chain 23 already holds 999
+of the 1,000 flops allowed, so such a flop goes on another core chain or on
+chain 19. Spares are left out of any fault-coverage figure, because their
+inputs are constants and their outputs are open. The spares and tie cells are named ``spare_NN_K`` and
 ``spare_NN_tie_K``, where NN is the cluster. They are placed FIXED, and the
 spare gates and tie cells are marked dont_touch, so that no repair resizes,
 moves or removes them. The spare flops are not marked, because the tree
@@ -152,7 +171,7 @@ Structure                  Spare inputs are driven, by tie cells. Outputs
 DRC, LVS                   Spares and ties are ordinary placed cells in the
                            GDS and the netlist
 Power                      Spare flops are clocked, so each takes its clock
-                           pin's power. 78 flops at 1 GHz add well under 1 mW
+                           pin's power. 130 flops at 1 GHz add under 1 mW
 Cell counts                Spares and ties are counted apart from the
                            function's cells in every cell table
 =========================  ===================================================
@@ -171,26 +190,29 @@ cell, x, y, orientation, cluster) goes into the hand-off.
 ---------------
 
 The shift constraints of 1.3 are a file of their own. They differ from
-1.2's only in ``scan_en``. The case analysis that holds it high is removed,
-and it is given input delays of 0 and 4 ns (the locked shift budget)
-against the mean arrival of ``clk``, and again, as a second delay, against
-``hclk``. The timer then checks setup and hold at every SE pin of the flops
-and clock gates in both domains, and at the lanes' ``scan_en`` pins through
-their timing views, at SS and FF.
+1.2's only in ``scan_en`` and in where the bounds between the domains
+start. The case analysis that holds ``scan_en`` high is removed, and it is
+given input delays of 0 and 4 ns (the locked shift budget) against the mean
+arrival of ``clk``. The timer then checks setup and hold at every SE pin of
+the flops and clock gates, and at the lanes' ``scan_en`` pins through their
+timing views, at SS and FF.
 
-Each SE pin belongs to one domain and only sees the edges of its own clock.
-The delay against ``clk`` prices the pins of the ``clk`` domain, and the
-delay against ``hclk`` those of the ``hclk`` domain. The cross pairs, the
-delay against ``clk`` arriving at an ``hclk`` pin and the other way round,
-are false paths that name ``scan_en``. They cover no path between
-registers.
+The tester drives ``clk`` and ``hclk`` in phase in shift mode, so the delay
+against ``clk`` also prices the SE pins of the ``hclk`` domain, which are
+timed as ordinary paths from ``clk`` to ``hclk`` over the 10 ns period. The
+interface specification states this rule. A second delay against ``hclk``
+with the cross pairs cut by false paths was tried first, and sign-off's
+constrained check refused it, because the cut paths between the clocks had
+no bound.
 
-The existing bounds between ``clk`` and ``hclk`` stay as 1.2 has them: one
-core period without clock latency, and no hold check. The capture rules of
-the Kotare-CMP Interface Specification, section 11, are their reason in
-shift mode. A capture cycle pulses one clock, so no path between the two
-domains launches and captures in the same test cycle, and a shift takes
-each domain's data along its own chains (no chain crosses domains).
+The bounds between ``clk`` and ``hclk`` keep 1.2's values (one core period
+without clock latency, and no hold check), and now start at the registers
+of each domain, so that ``scan_en`` keeps its shift budget. The capture
+rules of the Kotare-CMP Interface Specification, section 11, are their
+reason in shift mode. A capture cycle pulses one clock, so no path between
+the two domains' registers launches and captures in the same test cycle,
+and a shift takes each domain's data along its own chains (no chain
+crosses domains).
 
 The functional constraints keep ``scan_en`` at 0 by case analysis. The 1.0,
 1.1 and 1.2 constraints do not change.
@@ -202,10 +224,13 @@ The stitch builds the enable tree as before. It splits the loads in halves
 by place until no buffer drives more than eight, with BUFx4 cells, and
 the tree stage puts one buffer at the port. After the clock tree and its
 functional repair, a stage of its own reads the 1.3 shift constraints and
-repairs hold and setup in shift mode. The hold cells that it adds lie on
-the enable tree's branches, because only paths through SE differ from
-functional mode. The functional paths are not touched, and the stage
-reports the worst SE slack at SS and FF before and after.
+repairs hold in shift mode. The stitch holds the enable tree's nets from
+repair, so this stage frees them for its repair and holds them again after
+it. Hold cells can then go on any branch, and only paths through SE differ
+from functional mode. The stage runs no setup repair, which would size
+cells down against the 10 ns shift period, and it reports the worst slack
+through ``scan_en`` at SS and FF before and after. Sign-off times the
+routed result in both modes.
 
 3.3 Lane views
 --------------
@@ -227,28 +252,38 @@ builds keep their views.
 -----------
 
 One run for each domain, on the final netlist with the lanes' final
-netlists: every chain is loaded with a pattern, ``scan_en`` falls one shift
-period before a single edge of one clock while the other clock stays
-stopped, ``scan_en`` rises again, and every chain is shifted out. Each
-captured bit is compared with the next state that one functional edge
-gives from the same loaded state, read directly from the registers of a
-second copy of the netlist in which ``scan_en`` stays low, so that the
-expected values take no scan path. Flops of the stopped domain must keep
-their loaded values. A copy of the netlist with one flop's SE pin on the
-wrong net must fail.
+netlists. Every chain is loaded with a random pattern, ``scan_en`` falls
+one shift period before a single edge of one clock while the other clock
+stays stopped, ``scan_en`` rises again, and every chain is shifted out
+while the next pattern goes in (three rounds). Each flop's D pin is the
+functional next state, because the scan multiplexer sits inside the flop.
+The bench reads every chain flop's D, QN and CLK pins through the hierarchy
+around the edge, so the expected state never passes the scan path: a flop
+whose clock pin rose must capture its D, and every other flop (the stopped
+domain, and flops behind a closed clock gate) must keep its loaded value.
+The shifted-out bits are compared with that state. A copy of the netlist
+with one ``hclk`` flop's SE pin tied high must fail at that flop.
 
 4.2 Reset after a shift
 -----------------------
 
-Random data is shifted through every chain. Both resets are then asserted,
-each for its minimum length (section 9 of the interface specification).
-The run checks that no port accepts a transfer while the logic behind it
-is in reset, that every control output is known, that an AHB access in the
-first ``hclk`` cycle after ``hresetn`` rises and an input beat in the first
-``clk`` cycle after ``rst_n`` rises behave as specified, and that a short
-burst of traffic then gives the reference model's pages. The same run with
-``rst_n`` alone must fail, and its log must show the AHB domain left in a
-shifted state. This is the failing case of review row F2.
+Random data is shifted through every chain. ``scan_en`` then falls with
+both clocks stopped, both resets are asserted, and the functional clocks
+start. Each reset is held for its minimum length (section 9 of the
+interface specification). The run checks that ``inN_ready`` and
+``page_valid`` are low from the eighth ``clk`` edge of the reset, that
+``hreadyout`` is high and ``hresp`` low while ``hresetn`` is low, that no
+control output is unknown, that a SCRATCH read in the first ``hclk`` cycle
+after ``hresetn`` rises returns 0, that beats offered in the first ``clk``
+cycle after ``rst_n`` rises are taken within eight cycles, that a short
+burst of traffic gives the reference model's pages, and that the registers
+read their reset or counted values after it. Eight seeds run.
+
+The same run with ``rst_n`` alone must fail on the shifted SCRATCH, which
+is the failing case of review row F2. A random load leaves the AHB reset
+synchronizer asserted in about three loads of four, and the AHB domain then
+resets itself, so the demonstration runs 24 seeds and requires the failure
+in at least one.
 
 Both tests run in ``make signoff`` beside the scan shift simulation, each
 with its failure demonstration. They close review rows F1 (with the timing
@@ -263,11 +298,13 @@ of section 3) and F2 of release 1.2.
 The reports of the 1.2 build show the following.
 
 - The clock-tree stage ends at +40.9 ps on the path from the ready queue's
-  row select to bank 4's address, through two hold cells. Setup repair at
-  that stage sizes cells down for area until the slack nears its 40 ps
-  margin, and hold repair then adds hold cells while setup stays above the
-  same margin. The stage's slack therefore sits at the margin by
-  construction, wherever hold cells are needed on a long path.
+  row select to bank 4's address, through two hold cells, not on
+  ``page_ready``. Before repair the stage had +124.5 ps. Setup repair sized
+  6,821 cells (3,176 of them down) and left +87.1 ps, and hold repair then
+  added 1,033 hold cells, which it may do while setup stays above its
+  40 ps margin. The banks' pins need about 50 ps of hold, and where a short
+  and a long path meet at a bank pin the hold cell delays both. The
+  stage's slack then sits near the margin by construction.
 - ``page_ready`` enters the page reader's control registers through two or
   three gates. Its budget is 0 ps minimum against the mean clock arrival,
   and the page reader's registers are clocked late against that mean at FF,
@@ -284,12 +321,22 @@ The reports of the 1.2 build show the following.
 -------
 
 The clock-tree stage reads the hold slack of ``page_ready``'s paths at FF
-before repair, and puts one delay cell at the port, the smallest hold cell
-whose delay at FF covers the worst miss and 20 ps besides. Hold repair then
-has nothing to do on the branches, and the 20 ps keeps the later resizing
-at global route from breaking hold there. The stage prints the window, the
-cell chosen and the hold and setup slack of these paths, and the 1.3 run
-record gives them with the clock arrivals.
+before repair. Where it is under 60 ps, the stage puts a delay cell at the
+port, the smallest hold cell that brings the slack to 60 ps, and a second
+or third in series if the largest is not enough. The cells are marked
+dont_touch, so that no repair swaps them for faster ones, and the stage
+stops with an error if the paths keep less than the 40 ps setup margin at
+SS. Hold repair then has nothing to do on the branches.
+
+The guard of 60 ps comes from two trials. In 1.2 the resizing at global
+route took 36 ps of hold from these paths after the clock-tree stage had
+met it. A first 1.3 build with a 40 ps guard (one HB2 cell) lost 45 ps
+there, to a slew buffer behind the delay cell and faster gates on the
+branches, and global route added three hold cells again. With 60 ps (an
+HB4 and an HB1 cell), global route added none on these paths. The stage
+prints the slack before and after and the cells chosen, and the 1.3 run
+record gives them with the clock arrivals and the hold cells of these
+paths at each stage and at sign-off.
 
 The clock-tree stage's margin is met by the repair's own margin, as in 1.2.
 The spare clusters and the enable tree lie in the same region as the page
@@ -324,9 +371,10 @@ Hand-off                      views as 1.2, plus the spare table
 =======
 
 Synthesis of the 1.2 RTL gives 21,765 cells. The 1.2 top holds 32,470
-placed cells. Release 1.3 adds 416 spares, 52 tie cells, a few enable-tree
-hold cells and one port delay, and loses most of the eight hold cells of
-``page_ready``, so it is expected at about 32,950 placed cells. The locked
+placed cells. Release 1.3 adds 650 spares, 52 tie cells, a few enable-tree
+hold cells and up to three port delay cells, and loses most of the eight
+hold cells of ``page_ready``, so it is expected at about 33,170 placed
+cells. The locked
 bound applies to synthesized cells, 1.5 times 32,000, so 48,000.
 
 8. Targets

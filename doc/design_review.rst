@@ -167,3 +167,65 @@ F7    The plan did not describe the testbench patch,     low       The plan desc
       and the RTL patch also edits the comment at the              comment edit is kept, because it changes no     check-xprop
       ID value.                                                    function and states the value's revision.
 ====  =================================================  ========  ==============================================  ============================
+
+4. Release 1.3 Findings
+=======================
+
+The release 1.3 plan was reviewed before its release run, with the
+requirements, the change and the plan, by a reviewer who had no part in
+them. The review hunted faults in the spares against DRC, LVS, equivalence,
+scan, timing and power, in the timing of ``scan_en`` at SS and FF and
+across the change between shift and capture, and in the tests. It found one
+high-severity fault, G1, which a trial sign-off of the constraints then
+showed. Each row gives the failing case, its severity, the fix now in the
+Interface Specification, the Release 1.3 Change and Implementation Plan or
+the flow, and the test or run that covers it. Rows F1 and F2 of release 1.2
+get their tests here (G2 and G3).
+
+The table lists every finding.
+
+====  =================================================  ========  ==============================================  ============================
+Row   Failing case                                       Severity  Fix, or reason for none                         Covered by
+====  =================================================  ========  ==============================================  ============================
+G1    A second delay on scan_en against hclk, with the   high      One delay against clk. The clocks are driven    Sign-off constrained,
+      cross pairs cut by false paths, leaves paths                 in phase in shift (interface specification,     exceptions and slack in
+      between the clocks unbounded, and sign-off's                 section 11), so the hclk SE pins are timed as   shift mode on the 1.3
+      constrained check fails. The 1.0 ns bounds                   clk-to-hclk paths. The bounds between the       layout; release run
+      between the clocks would catch scan_en instead.              domains start at their registers (plan 3.1).
+G2    A second netlist copy as the capture reference     medium    The reference is the same netlist's D pins,     ``check-capture`` in both
+      cannot reach the loaded state or the macros'                 read through the hierarchy around the edge;     domains, and
+      contents, and shares a faulty SE net with the                the macros are filled by the bench. A copy      ``check-capture-demo``
+      design under test. Closes 1.2's F1 with G1.                  with one hclk flop's SE tied high must fail.
+                                                                   No faulty clock gate or lane scan_en copy is
+                                                                   run (listed as a weakness).
+G3    The run with rst_n alone need not fail, because    medium    scan_en falls with both clocks stopped before   ``check-reset-shift``
+      no listed check reads the AHB domain and a                   the resets. The first AHB transfer reads        (eight seeds),
+      random load often leaves its reset synchronizer              SCRATCH, and BRIDGE, IDLE_LIMIT, STATUS and     ``check-reset-shift-demo``
+      asserted. Closes 1.2's F2.                                   every lane counter are read after the burst.    (24 seeds, at least one
+                                                                   The demonstration runs 24 seeds and needs the   failing on SCRATCH)
+                                                                   failure in at least one.
+G4    The port delay of page_ready had a 20 ps guard,    medium    A 60 ps guard (a 40 ps guard was tried and      Clock-tree and global
+      under the 36 ps by which 1.2's resizing broke                lost 45 ps at global route), the cells marked   route logs, and the run
+      hold, could be swapped for a faster cell, and                dont_touch, and an error if the paths keep      record
+      was not checked for setup.                                   less than the 40 ps setup margin (plan 5.2).
+G5    The stitch holds the enable tree's nets from       medium    The shift repair stage frees the nets for its   Shift repair stage log;
+      repair, so the shift repair could not put hold               repair and holds them again. Sign-off times     sign-off hold in shift
+      cells on them.                                               the routed layout in shift mode.                mode at FF
+G6    78 spare flops without XOR or tie-high cells       medium    Five flops a cluster (130 in all), two XOR2x2   ``check-spares`` (mix and
+      cannot make a change the size of the 1.1 stall               and a TIEHIx1, 650 spares, 2.0% of the placed   count of every cluster)
+      counters (128 flops).                                        cells; the capacity is stated (plan 2.1).
+G7    A used spare flop leaves scan, chain 23 is full,   low       The plan and the integration notes say how a    None: no change of
+      and an hclk change needs another clock.                      used spare joins a chain and takes an hclk      function is made in 1.3
+                                                                   leaf. Spares count in no fault figure.
+G8    The interface specification said that neither      low       Section 11 and the port table give the shift    Sign-off's design check
+      mode times scan_en.                                          timing of scan_en and the in-phase clocks.      reads the specification
+G9    The cause of the thin clock-tree margin is         low       The run record gives the worst path of the      Run record of the 1.3
+      asserted, not shown.                                         clock-tree stage with its setup and hold        implementation
+                                                                   before and after each repair.
+G10   Nothing checks that the new lane views differ      low       ``check-lane-scan-views`` compares every arc    ``check-lane-scan-views``
+      from 1.0's only at scan_en.                                  of the two sets at each corner; the SS view     and its failing comparison
+                                                                   against the FF scan view must fail.
+G11   The count of tied inputs was wrong, and the        low       The plan gives the distance as a straight       ``check-spares``
+      distance to a cluster was not defined.                       line between centres, with the route distance
+                                                                   of the farthest flops.
+====  =================================================  ========  ==============================================  ============================
