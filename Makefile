@@ -85,11 +85,15 @@ PHYSICAL_TARGETS ?=
 
 -include flow/physical.mk
 -include flow/checks.mk
+-include flow/scan_tests.mk
 -include flow/signoff_checks.mk
 -include flow/rc_study.mk
 -include flow/integration.mk
 -include flow/functional_eco.mk
+-include flow/respin.mk
 -include flow/release_1_2.mk
+-include flow/spares.mk
+-include flow/release_1_3.mk
 
 # ----------------------------------------------------------------------------
 # Synthesis runs
@@ -181,12 +185,13 @@ early-lane: build/signoff-early-cmp_lane/report.json
 early-top: build/signoff-early-kotare_cmp/report.json
 
 # Release run: every level to GDS and its hand-off views, release 1.1's ECO
-# on the 1.0 top, and the 1.2 top. The whole sign-offs of the lane and the
-# three tops run one at a time for memory, with the project's own checks on
-# each layout. Every part runs, and the target fails if any did.
+# on the 1.0 top, and the 1.2 and 1.3 tops. The whole sign-offs of the lane
+# and the four tops run one at a time for memory, with the project's own
+# checks on each layout. Every part runs, and the target fails if any did.
 SIGNOFF_PARTS := lane-signoff top-signoff check-scan-lane check-scan-top check-xprop bench-lane check-formal \
                  signoff-checks eco-signoff check-eco check-eco-demo bench-1.1 eq-1.1 eco-checks \
-                 r12-signoff bench-1.2 eq-1.2 eq-1.2-demo r12-checks
+                 r12-signoff bench-1.2 eq-1.2 eq-1.2-demo r12-checks \
+                 r13-signoff eq-1.3 eq-1.3-demo check-lane-scan-views r13-checks
 
 signoff: all
 	@failed=""; \

@@ -26,6 +26,16 @@ if {[info exists ::env(LEVEL_DIR)]} {
 set stage_dir  $level_dir/place
 set sdc_file   $::env(SDC)
 
+# A release built beside the first one may add settings of its own, which
+# the design's settings read again after theirs.
+set release_settings {}
+if {[regexp "^${design}-(.+)\$" [file tail $level_dir] -> release]} {
+    set release_settings flow/config/release-$release.tcl
+}
+if {[file exists $release_settings]} {
+    source $release_settings
+}
+
 # ----------------------------------------------------------------------------
 # Views
 # ----------------------------------------------------------------------------
@@ -46,14 +56,14 @@ proc read_physical_views {} {
 }
 
 proc corner_libraries {corner} {
-    global tech design lane_views
+    global tech design lane_views lane_timing_view
     set libraries {}
     foreach vt {R L SL} {
         lappend libraries {*}$tech(libs,$corner,$vt)
     }
     lappend libraries {*}$tech(macro_libs)
     if {$design eq "kotare_cmp"} {
-        lappend libraries $lane_views/cmp_lane_$corner.lib
+        lappend libraries $lane_views/${lane_timing_view}_$corner.lib
     }
     return $libraries
 }

@@ -188,6 +188,75 @@ puts [format "cts: before repair, setup %.1f ps at SS, hold %.1f ps at FF" \
     [worst_slack -max -corner SS] [worst_slack -min -corner FF]]
 
 # ----------------------------------------------------------------------------
+# Port hold delays
+# ----------------------------------------------------------------------------
+
+# Worst slack of the paths from a port, or {} if none is timed
+proc port_slack {port delay corner} {
+    set paths [find_timing_paths -from [get_ports $port] -path_delay $delay -corner $corner]
+    if {![llength $paths]} {
+        return {}
+    }
+    return [get_property [lindex $paths 0] slack]
+}
+
+# A port whose paths are all short meets its hold window at FF with delay
+# cells at the port, sized before hold repair, so that repair puts none on
+# its branches. The guard keeps later resizing from breaking hold again.
+foreach port_name $port_hold_ports {
+    set hold [port_slack $port_name min FF]
+    set setup [port_slack $port_name max SS]
+    puts [format "cts: %s before its delay, hold %.1f ps at FF, setup %.1f ps at SS" $port_name $hold $setup]
+    set cells {}
+    while {$hold < $port_hold_guard && [llength $cells] < 3} {
+        set port_net [[$block findBTerm $port_name] getNet]
+        set touch [$port_net isDoNotTouch]
+        $port_net setDoNotTouch 0
+        set name port_hold_${port_name}_[llength $cells]
+        set pin_box [[lindex [[$block findBTerm $port_name] getBPins] 0] getBBox]
+        set delay_x [microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
+        set core_area [$block getCoreArea]
+        set delay_y [microns [expr {min(max([$pin_box yMin], [$core_area yMin]), [$core_area yMax] - [dbu 0.27])}]]
+        insert_buffer -net [$port_net getName] -buffer_cell [lindex $tech(hold_cells) 0] \
+            -location [list $delay_x $delay_y] -buffer_name $name -net_name $name
+        $port_net setDoNotTouch $touch
+
+        # The tool numbers the new cell's name, so it is found as the port
+        # net's load and named again.
+        set delay_cell {}
+        foreach iterm [$port_net getITerms] {
+            if {[[[$iterm getInst] getMaster] getName] eq [lindex $tech(hold_cells) 0]} {
+                set delay_cell [$iterm getInst]
+            }
+        }
+        if {$delay_cell eq {}} {
+            error "cts: no delay cell found at $port_name"
+        }
+        $delay_cell rename $name
+        foreach master_name $tech(hold_cells) {
+            $delay_cell swapMaster [[ord::get_db] findMaster $master_name]
+            estimate_parasitics -placement
+            set hold [port_slack $port_name min FF]
+            if {$hold >= $port_hold_guard} {
+                break
+            }
+        }
+        lappend cells [[$delay_cell getMaster] getName]
+    }
+
+    # Repair must not swap the delay cells for faster ones.
+    for {set index 0} {$index < [llength $cells]} {incr index} {
+        [$block findInst port_hold_${port_name}_$index] setDoNotTouch 1
+    }
+    set setup [port_slack $port_name max SS]
+    puts [format "cts: %s after its delay (%s), hold %.1f ps at FF, setup %.1f ps at SS" \
+        $port_name [join $cells {, }] $hold $setup]
+    if {$setup < $cts_setup_margin} {
+        error "cts: the delay at $port_name leaves [format %.1f $setup] ps of setup, under $cts_setup_margin ps"
+    }
+}
+
+# ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 

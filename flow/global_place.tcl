@@ -4,7 +4,7 @@
 # ============================================================================
 
 source flow/common.tcl
-open_stage 5_scan
+open_stage $place_start
 
 if {$design eq "cmp_lane"} {
     set density $lane_density

@@ -10,7 +10,7 @@ source flow/stages.tcl
 set cts_dir   $level_dir/cts
 set route_dir $level_dir/route
 set ::clock_tree_built 1
-open_corner_stage $cts_dir 1_cts
+open_corner_stage $cts_dir $route_start
 
 # ----------------------------------------------------------------------------
 # Memory pin edges

@@ -24,7 +24,11 @@ if {$view ne "abstract"} {
     read_sdc $sdc_file
     read_spef $final_dir/$design.spef
 
+    # A second set of views, from other constraints, takes its own name.
     set name ${design}_$view
+    if {[info exists ::env(VIEW_NAME)]} {
+        set name $::env(VIEW_NAME)_$view
+    }
     write_timing_model -library_name $name -cell_name $design $final_dir/$name.lib
     exit
 }

@@ -11,17 +11,10 @@ R12_SYNTH   := $(R12_BUILD)/synth
 R12_PLACE   := $(R12_BUILD)/place
 R12_FINAL   := $(R12_BUILD)/final
 R12_DESIGN  := designs/kotare_cmp-1.2.json
-R12_PATCHES := $(ECO_PATCHES) eco/release-1.2-rtl.patch eco/release-1.2-tb.patch
 R12_FILES   := $(call design_files,$(R12_DESIGN))
 R12_NETLIST := $(R12_SYNTH)/kotare_cmp.v
 R12_VIEWS   := $(R12_FINAL)/kotare_cmp.lef $(R12_FINAL)/kotare_cmp_SS.lib \
                $(R12_FINAL)/kotare_cmp_TT.lib $(R12_FINAL)/kotare_cmp_FF.lib
-
-# The layout stages run the top's scripts, settings and constraints, with
-# this release's netlist, in this release's folder.
-DESIGN_OF_$(R12_LEVEL) := kotare_cmp
-NETLIST_$(R12_LEVEL)   := $(R12_NETLIST)
-SETTINGS_$(R12_LEVEL)   = $(TOP_SETTINGS)
 
 # The release's scan targets: no chain of the block longer than 1,000 flops,
 # and the seven core-domain chains within one flop of each other
@@ -34,109 +27,13 @@ R12_CHAIN_RULES  := --chain-clock 0-18=clk --chain-clock 19=hclk --chain-clock 2
                     --max-flops $(R12_CHAIN_LIMIT) --balanced $(R12_CORE_CHAINS)
 
 # ----------------------------------------------------------------------------
-# Sources
+# Build
 # ----------------------------------------------------------------------------
 
-# The 1.0 RTL and testbench are copied, and the patches of 1.1 and of 1.2
-# are applied to the copies in that order.
-$(R12_SRC)/inputs.sha: FORCE
-	$(call write_stamp,$(wildcard rtl/*.sv) $(wildcard tb/*.sv) $(R12_PATCHES),)
-
-$(R12_SRC)/applied: $(R12_SRC)/inputs.sha
-	rm -rf $(R12_SRC)/rtl $(R12_SRC)/tb
-	cp -r rtl tb $(R12_SRC)/
-	$(foreach patch,$(R12_PATCHES),patch -d $(R12_SRC) -p1 --no-backup-if-mismatch -s < $(patch);)
-	touch $@
-
+# The respin rules build the release from its patched sources.
 r12-sources: $(R12_SRC)/applied
 
-# ----------------------------------------------------------------------------
-# Synthesis
-# ----------------------------------------------------------------------------
-
-# The top's script and settings, with the lane as a black box, as for 1.0.
-$(R12_SYNTH)/inputs.sha: FORCE $(TECH) $(R12_SRC)/applied
-	$(call write_stamp,$(R12_FILES) constraints/kotare_cmp.func.sdc $(SYNTH_INPUTS) \
-	    $(TECH_FILES) $(TECH_DIR)/rc_kotare_cmp.tcl,$(SYNTH_VT) $(SYNTH_EFFORT) $(SYNTH_VERSION))
-
-$(R12_NETLIST): $(R12_SYNTH)/inputs.sha
-	@mkdir -p $(@D)
-	rm -f $@
-	printf '%s\n' $(R12_FILES) > $(@D)/files.txt
-	LANE_LIB= $(SYNTH_RUN) kotare_cmp $(@D)/files.txt $(@D) > $(@D)/synth.log 2>&1 || { tail -n 40 $(@D)/synth.log; exit 1; }
-	cat $(@D)/cells.rpt
-
 r12-synth: $(R12_NETLIST)
-
-# ----------------------------------------------------------------------------
-# Placement: the top's floorplan, macro and grid stages; the later stages
-# are the shared rules of the physical stages
-# ----------------------------------------------------------------------------
-
-$(R12_PLACE)/1_floorplan.sha: FORCE $(TECH) $(R12_NETLIST) $(LANE_FINAL_VIEWS)
-	$(call stage_stamp,flow/top_floorplan.tcl $(R12_NETLIST) constraints/kotare_cmp.func.sdc \
-	    $(PLACE_SETTINGS) $(LANE_FINAL_VIEWS))
-
-$(R12_PLACE)/1_floorplan.odb: $(R12_PLACE)/1_floorplan.sha
-	@rm -f $(@D)/logs/usage.txt
-	$(call layout_stage,$(R12_LEVEL),flow/top_floorplan.tcl,$(@D),1_floorplan)
-
-$(R12_PLACE)/2_macros.sha: FORCE $(TECH) $(R12_PLACE)/1_floorplan.sha
-	$(call stage_stamp,flow/top_macros.tcl $(PLACE_SETTINGS) $(R12_PLACE)/1_floorplan.sha)
-
-$(R12_PLACE)/2_macros.odb: $(R12_PLACE)/2_macros.sha | $(R12_PLACE)/1_floorplan.odb
-	$(call layout_stage,$(R12_LEVEL),flow/top_macros.tcl,$(@D),2_macros)
-
-$(R12_PLACE)/3_power.sha: FORCE $(TECH) $(R12_PLACE)/2_macros.sha
-	$(call stage_stamp,flow/top_power.tcl $(PLACE_SETTINGS) $(R12_PLACE)/2_macros.sha)
-
-$(R12_PLACE)/3_power.odb: $(R12_PLACE)/3_power.sha | $(R12_PLACE)/2_macros.odb
-	$(call layout_stage,$(R12_LEVEL),flow/top_power.tcl,$(@D),3_power)
-
-# ----------------------------------------------------------------------------
-# Final database, GDS and views
-# ----------------------------------------------------------------------------
-
-$(R12_FINAL)/kotare_cmp.odb $(R12_FINAL)/kotare_cmp.def $(R12_FINAL)/kotare_cmp.v \
-$(R12_FINAL)/kotare_cmp.spef &: $(R12_FINAL)/finish.sha | $(R12_BUILD)/eco/1_eco.odb
-	@rm -f $(R12_FINAL)/logs/usage.txt
-	$(call layout_stage,$(R12_LEVEL),flow/finish.tcl,$(R12_FINAL),4_final)
-
-$(R12_FINAL)/gds.sha: FORCE $(TECH) $(R12_FINAL)/finish.sha $(TOP_GDS_BLOCKS)
-	$(call write_stamp,flow/gds.py $(GDS_TECH) $(GDS_CELLS) $(TOP_GDS_BLOCKS) $(LANE_FINAL)/cmp_lane.lef \
-	    $(R12_FINAL)/finish.sha,$(TOP_GDS_ALLOW_EMPTY) $(TOP_VIA_LAYERS) $(GDS_VERSION))
-
-$(R12_FINAL)/kotare_cmp.gds: $(R12_FINAL)/gds.sha | $(R12_FINAL)/kotare_cmp.def
-	@mkdir -p $(@D)/logs
-	@echo "layout: $(R12_LEVEL) gds"
-	@/usr/bin/time -f 'gds: %e s, %M KB' -a -o $(@D)/logs/usage.txt \
-	    $(GDS_PYTHON) flow/gds.py --def $(R12_FINAL)/kotare_cmp.def --lyt $(GDS_TECH) \
-	    $(addprefix --lef ,$(GDS_LEFS) $(LANE_FINAL)/cmp_lane.lef) $(addprefix --gds ,$(GDS_CELLS)) \
-	    $(addprefix --block ,$(TOP_GDS_BLOCKS)) --allow-empty '$(TOP_GDS_ALLOW_EMPTY)' \
-	    --via-layers '$(TOP_VIA_LAYERS)' --out $@ > $(@D)/logs/gds.log 2>&1 \
-	    || { tail -n 20 $(@D)/logs/gds.log; exit 1; }
-	@grep '^gds:' $(@D)/logs/gds.log
-
-# Each view in a session of its own, as for 1.0.
-$(R12_FINAL)/view_%.sha: FORCE $(TECH) $(R12_FINAL)/finish.sha
-	$(call stage_stamp,flow/top_views.tcl $(PLACE_SETTINGS) constraints/kotare_cmp.func.sdc \
-	    $(R12_FINAL)/finish.sha)
-
-$(R12_FINAL)/kotare_cmp.lef: $(R12_FINAL)/view_abstract.sha | $(R12_FINAL)/kotare_cmp.odb
-	$(call layout_stage,$(R12_LEVEL),flow/top_views.tcl,$(R12_FINAL),view_abstract,VIEW=abstract)
-
-$(R12_FINAL)/kotare_cmp_%.lib: $(R12_FINAL)/view_%.sha | $(R12_FINAL)/kotare_cmp.odb
-	$(call layout_stage,$(R12_LEVEL),flow/top_views.tcl,$(R12_FINAL),view_$*,VIEW=$*)
-
-.SECONDARY: $(R12_SRC)/inputs.sha $(R12_SYNTH)/inputs.sha \
-            $(foreach stage,1_floorplan 2_macros 3_power 4_taps 5_scan 6_global 7_stitch 8_placed 9_timing, \
-                $(R12_PLACE)/$(stage).sha) \
-            $(foreach stage,1_floorplan 2_macros 3_power 4_taps 5_scan 6_global 7_stitch,$(R12_PLACE)/$(stage).odb) \
-            $(R12_BUILD)/cts/1_cts.sha $(R12_BUILD)/route/2_global.sha $(R12_BUILD)/route/3_detail.sha \
-            $(R12_BUILD)/eco/1_eco.sha $(R12_FINAL)/finish.sha $(R12_BUILD)/cts/1_cts.odb \
-            $(R12_BUILD)/route/2_global.odb $(R12_BUILD)/route/3_detail.odb $(R12_BUILD)/eco/1_eco.odb \
-            $(R12_BUILD)/eco/1_eco.def $(R12_FINAL)/gds.sha \
-            $(foreach view,abstract SS TT FF,$(R12_FINAL)/view_$(view).sha)
 
 r12-place: $(R12_PLACE)/8_placed.odb
 
@@ -311,10 +208,7 @@ eq-1.2: $(TECH) $(R12_EQ_DIR)/files.txt $(R12_FINAL)/kotare_cmp.v
 
 eq-1.2-demo: $(TECH) $(R12_EQ_DIR)/files.txt $(R12_FINAL)/kotare_cmp.v
 	@mkdir -p $(R12_EQ_DIR)/swapped
-	python3 -c 'import sys; t = open(sys.argv[1]).read(); \
-	    assert t.count(".Y(hrdata[0])") == 1 and t.count(".Y(hrdata[1])") == 1, "no single driver"; \
-	    t = t.replace(".Y(hrdata[0])", ".Y(SWAP)").replace(".Y(hrdata[1])", ".Y(hrdata[0])").replace(".Y(SWAP)", ".Y(hrdata[1])"); \
-	    open(sys.argv[2], "w").write(t)' $(R12_FINAL)/kotare_cmp.v $(R12_EQ_DIR)/swapped/kotare_cmp.v
+	python3 scripts/swap_drivers.py $(R12_FINAL)/kotare_cmp.v $(R12_EQ_DIR)/swapped/kotare_cmp.v 'hrdata[0]' 'hrdata[1]'
 	@status=0; $(EQ_TOP_RUN) $(R12_EQ_DIR)/swapped/kotare_cmp.v $(R12_SYNTH)/stages $(R12_EQ_DIR)/files.txt \
 	    $(R12_EQ_DIR)/swapped/eq || status=$$?; \
 	if [ $$status -ne 1 ]; then echo "eq-1.2-demo: ended with $$status, not with a difference"; exit 1; fi

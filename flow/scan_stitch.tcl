@@ -178,7 +178,7 @@ proc stitch_chain {number flops} {
 
 set flops_by_clock [dict create]
 foreach inst [$block getInsts] {
-    if {![string match SDF* [[$inst getMaster] getName]]} {
+    if {![string match SDF* [[$inst getMaster] getName]] || [string match $spare_prefix* [$inst getName]]} {
         continue
     }
     set root [clock_root $inst]

@@ -294,13 +294,15 @@ flat_session = FLAT_TOP=$(strip $(2)) FLAT_NETLISTS="$(strip $(3))" FLAT_SPEFS="
 flat_results = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(CLOCK_CORNERS),$(1)_$(mode)_$(corner).tsv))
 
 FLAT_TOP_NETLISTS := $(call final_file,top,v) $(call final_file,lane,v)
+FLAT_TOP_SDC_func  ?= constraints/kotare_cmp.func.sdc
+FLAT_TOP_SDC_shift ?= constraints/kotare_cmp.shift.sdc
 FLAT_TOP_SPEFS     = - $(RC_DIR)/kotare_cmp.spef $(foreach lane,$(LANE_INSTANCES),$(lane) $(RC_DIR)/cmp_lane.spef)
 
 check-flat: $(RC_DIR)/kotare_cmp.spef $(RC_DIR)/cmp_lane.spef
 	@mkdir -p $(FLAT_DIR)
 	@$(foreach mode,$(FLAT_MODES),$(foreach corner,$(CLOCK_CORNERS), \
 	    $(call flat_session,$(FLAT_DIR)/kotare_cmp,kotare_cmp,$(FLAT_TOP_NETLISTS),$(FLAT_TOP_SPEFS),$(mode),$(corner), \
-	        constraints/kotare_cmp.$(mode).sdc);))
+	        $(FLAT_TOP_SDC_$(mode)));))
 	@$(call check_env,flat,top) FLAT_RESULTS="$(call flat_results,$(FLAT_DIR)/kotare_cmp)" tclsh scripts/check_flat.tcl
 
 # The lane in a one-instance shell goes through read_spef -path as the lanes

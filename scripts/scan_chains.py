@@ -345,8 +345,10 @@ class Chain:
 
 
 class Tracer:
-    def __init__(self, design):
+    def __init__(self, design, spare_prefix=None):
         self.design = design
+        self.spare_prefix = spare_prefix
+        self.spares = {}
         self.results = {}
 
     def clock_root(self, view, net):
@@ -386,10 +388,17 @@ class Tracer:
                 chain.problem = str(failure)
                 problems.append(f"chain {number}: {failure}")
 
-        # Every flop on one chain, and every clock gate open in shift
+        # Every flop on one chain but the spares, and every clock gate open in
+        # shift
         loose = []
+        spares = self.spares.setdefault(name, [])
         for instance, (cell, base, pins) in view.instances.items():
-            if SCAN_FLOP.match(base):
+            spare = self.spare_prefix is not None and instance.lstrip("\\").startswith(self.spare_prefix)
+            if SCAN_FLOP.match(base) and spare:
+                spares.append(instance)
+                if instance in owner:
+                    problems.append(f"spare {instance} is on chain {owner[instance]}")
+            elif SCAN_FLOP.match(base):
                 if instance not in owner:
                     loose.append(instance)
             elif OTHER_STATE.match(base):
@@ -577,7 +586,7 @@ def write_header(path, top, netlists, chains):
     path.write_text("\n".join(lines))
 
 
-def report_lines(top, chains, problems):
+def report_lines(top, chains, problems, spares=()):
     lines = [f"Scan chains of {top}", "",
              f"{'Chain':>5}  {'Flops':>6}  {'Inversions':>10}  {'Polarity':<9}  {'Clock':<6}  Through"]
     for chain in chains:
@@ -589,6 +598,9 @@ def report_lines(top, chains, problems):
         lines.append(f"{chain.number:>5}  {chain.flops:>6}  {chain.inversions:>10}  {polarity:<9}  "
                      f"{clock:<6}  {' '.join(chain.through) or '-'}")
     lines.append("")
+    if spares:
+        lines.append(f"{len(spares)} spare flops are left out by name (first {', '.join(sorted(spares)[:3])})")
+        lines.append("")
     lines += [f"FAIL {problem}" for problem in problems]
     total = sum(chain.flops for chain in chains if not chain.problem)
     verdict = "FAIL" if problems else "PASS"
@@ -608,6 +620,7 @@ def main():
     parser.add_argument("--header", type=Path)
     parser.add_argument("--report", type=Path)
     parser.add_argument("--order", type=Path)
+    parser.add_argument("--spare", help="name prefix of spare flops, which join no chain")
     args = parser.parse_args()
 
     try:
@@ -619,7 +632,7 @@ def main():
             library.update(parse_modules(path, ports_only=True))
         if args.top not in modules:
             raise Failure(f"no module {args.top} in {' '.join(map(str, args.netlist))}")
-        tracer = Tracer(Design(modules, library))
+        tracer = Tracer(Design(modules, library), args.spare)
         chains, problems = tracer.module_chains(args.top)
         problems = problems + check_expectations(chains, args.chain_clock, args.chain_through)
         problems = problems + check_lengths(chains, args.max_flops, args.balanced)
@@ -633,7 +646,7 @@ def main():
         args.order.write_text("".join(f"{chain.number} {index} {instance}\n" for chain in chains
                                       for index, instance in enumerate(chain.order)))
 
-    lines = report_lines(args.top, chains, problems)
+    lines = report_lines(args.top, chains, problems, tracer.spares.get(args.top, []))
     print("\n".join(lines))
     if args.report:
         args.report.parent.mkdir(parents=True, exist_ok=True)

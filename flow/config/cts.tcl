@@ -28,3 +28,7 @@ set cts_setup_margin       40
 # Hold slack kept at FF beyond the 8 ps of uncertainty (ps), for the change
 # from estimated to extracted wires.
 set hold_margin            5
+
+# Ports whose hold window is covered by one delay cell at the port before
+# hold repair
+set port_hold_ports        {}

@@ -110,6 +110,7 @@ set top_channel_max        12.000
 
 set top_lane_master        cmp_lane
 set lane_views             build/cmp_lane/final
+set lane_timing_view       cmp_lane
 set top_bank_master        fakeram_256x64
 set top_bank_y             $top_south_margin
 set top_bank_gap           0.480

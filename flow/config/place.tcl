@@ -24,6 +24,9 @@ set lane_density           0.62
 set top_density            0.64
 set cell_padding           1
 
+# Stage that global placement starts from
+set place_start            5_scan
+
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------

@@ -7,6 +7,9 @@
 # Global routing
 # ----------------------------------------------------------------------------
 
+# Stage of the clock-tree folder that global routing starts from
+set route_start            1_cts
+
 # Share of each layer's tracks held back from global routing, for pin access
 # and the detailed router's own detours.
 set route_layer_adjustment {

@@ -49,3 +49,6 @@ set scan_enable_fanout     8
 # name. A chain never ends on one, because its output would then reach a
 # port untimed.
 set sync_first_stage       stage1
+
+# Spare cells carry this prefix and join no chain.
+set spare_prefix           spare_
