@@ -4,12 +4,15 @@
 # Netlist copy with one scan chain fault
 # ============================================================================
 """Usage: scripts/scan_fault.py NETLIST OUT (--cut N | --swap N M | --reclock N PORT
-                                            | --move FLOP NEXT BEFORE)
+                                            | --move FLOP NEXT BEFORE | --enable FLOP SOURCE)
 
 Flops are counted from 0 in the order of their SI pins in the file. --move
 takes instance names: FLOP leaves its chain, whose next flop NEXT (towards
 scan_out) then reads FLOP's scan input, and joins the chain of BEFORE just
-ahead of it, so one chain loses a flop and another gains one."""
+ahead of it, so one chain loses a flop and another gains one. --enable moves
+the SE pin of the flop named FLOP onto SOURCE, which is a net, a constant
+such as 1'b1, or qn:OTHER for the net on the QN pin of flop OTHER. An
+escaped instance name may be given without its backslash."""
 
 import argparse
 import re
@@ -18,6 +21,8 @@ from pathlib import Path
 
 SI_PIN = re.compile(r"\.SI\((\\\S+ |[^()\s]+)\)")
 CLK_PIN = re.compile(r"\.CLK\((\\\S+ |[^()\s]+)\)")
+SE_PIN = re.compile(r"\.SE\((\\\S+ |[^()\s]+)\)")
+QN_PIN = re.compile(r"\.QN\((\\\S+ |[^()\s]+)\)")
 OPEN_NET = "scan_fault_open"
 
 
@@ -30,11 +35,15 @@ def main():
     fault.add_argument("--swap", type=int, nargs=2, metavar=("N", "M"))
     fault.add_argument("--reclock", nargs=2, metavar=("N", "PORT"))
     fault.add_argument("--move", nargs=3, metavar=("FLOP", "NEXT", "BEFORE"))
+    fault.add_argument("--enable", nargs=2, metavar=("FLOP", "SOURCE"))
     args = parser.parse_args()
 
     text = args.netlist.read_text()
     if args.move:
         move(args, text)
+        return
+    if args.enable:
+        enable(args, text)
         return
     pins = list(SI_PIN.finditer(text))
     if args.reclock:
@@ -112,6 +121,35 @@ def move(args, text):
     write(args, "".join(pieces))
     for name in (following, flop, before):
         print(f"scan_fault: {name}: SI {nets[name].strip()} -> {new[name].strip()}")
+
+
+def instance_pin(text, name, pin_name):
+    """The match of one pin of an instance, found by the instance's name."""
+    pattern = {"SE": SE_PIN, "QN": QN_PIN}[pin_name]
+    bare = name.lstrip("\\")
+    declared = re.search(rf"\s\\?{re.escape(bare)}\s*\(", text)
+    if declared is None:
+        sys.exit(f"scan_fault: no instance {name}")
+    end = text.index(";", declared.end())
+    pin = pattern.search(text, declared.end(), end)
+    if pin is None:
+        sys.exit(f"scan_fault: {name} has no {pin_name} pin")
+    return pin
+
+
+def enable(args, text):
+    """Moves the SE pin of one flop onto another net."""
+    flop, source = args.enable
+    pin = instance_pin(text, flop, "SE")
+    if source.startswith("qn:"):
+        other = source[3:]
+        if other == flop:
+            sys.exit(f"scan_fault: {flop} cannot take its own QN")
+        source = instance_pin(text, other, "QN").group(1)
+    if source.strip() == pin.group(1).strip():
+        sys.exit(f"scan_fault: the SE pin of {flop} is already on {source.strip()}")
+    write(args, text[:pin.start()] + f".SE({source})" + text[pin.end():])
+    print(f"scan_fault: {flop}: SE {pin.group(1).strip()} -> {source.strip()}")
 
 
 def write(args, text):
