@@ -439,7 +439,7 @@ doc-images: doc/images/cmp_lane_routed.png doc/images/kotare_cmp_routed.png
 # Floorplan and scan check
 # ----------------------------------------------------------------------------
 
-check_floorplan = CHECK_DESIGN=$(1) CHECK_DEF=$(2) $(OPENROAD) scripts/check_floorplan.tcl
+check_floorplan = CHECK_DESIGN=$(1) CHECK_DEF=$(2) $(PNR) scripts/check_floorplan.tcl
 
 CHECK_DEMO := $(LANE_PLACE)/check-demo
 
