@@ -20,8 +20,7 @@ R13_SHIFT_SDC := constraints/kotare_cmp-1.3.shift.sdc
 R13_CHAIN_RULES := $(R12_CHAIN_RULES) --spare spare_
 
 # Spare targets (Release 1.3 Change and Implementation Plan, section 2)
-R13_SPARE_MIX      := SDFHx1=5,INVx1=3,AO32x1=3,AO221x1=2,XOR2x2=2,AND2x2=2,NAND2x1=2,OA22x2=1,OR2x2=1,AO21x1=1,\
-                      NOR2x1=1,BUFx4=1,TIEHIx1=1
+R13_SPARE_MIX      := SDFHx1=5,INVx1=3,AO32x1=3,AO221x1=2,XOR2x2=2,AND2x2=2,NAND2x1=2,OA22x2=1,OR2x2=1,AO21x1=1,NOR2x1=1,BUFx4=1,TIEHIx1=1
 R13_SPARE_CLUSTERS := 26
 R13_SPARE_RADIUS   := 30
 
@@ -124,11 +123,17 @@ check-floorplan-1.3: $(R13_PLACE)/8_placed.def $(LANE_FINAL)/cmp_lane.lef $(SIM_
 R13_SPARE_VARIABLES := SPARE_PLAN=$(R13_PLACE)/spares.tsv SPARE_MIX=$(R13_SPARE_MIX) \
                        SPARE_CLUSTERS=$(R13_SPARE_CLUSTERS) SPARE_RADIUS=$(R13_SPARE_RADIUS)
 
-check-spares-placed-1.3: $(R13_PLACE)/8_placed.def
-	@$(MAKE) --no-print-directory check-spares $(R13_SPARE_VARIABLES) SPARE_DEF=$(R13_PLACE)/8_placed.def \
-	    CHECKS_DIR=$(CHECKS_DIR)/placed-1.3
+# Before the tree, a spare flop's clock pin is on the clock port's own net.
+R13_PLACED_SPARES := $(R13_SPARE_VARIABLES) SPARE_DEF=$(R13_PLACE)/8_placed.def SPARE_FLAGS=--placed \
+                     CHECKS_DIR=$(CHECKS_DIR)/placed-1.3
 
-.PHONY: check-floorplan-1.3 check-spares-placed-1.3
+check-spares-placed-1.3: $(R13_PLACE)/8_placed.def
+	@$(MAKE) --no-print-directory check-spares $(R13_PLACED_SPARES)
+
+check-spares-placed-1.3-demo: $(R13_PLACE)/8_placed.def
+	@$(MAKE) --no-print-directory check-spares-demo $(R13_PLACED_SPARES)
+
+.PHONY: check-floorplan-1.3 check-spares-placed-1.3 check-spares-placed-1.3-demo
 
 # ----------------------------------------------------------------------------
 # Sign-off and checks of the 1.3 top

@@ -594,10 +594,13 @@ foreach numbers $balanced_sets {
 
 set plain {}
 set unchained {}
+set spares 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {[regexp {^(DFF|DHL|DLL)} $master]} {
         lappend plain [$inst getName]
+    } elseif {[string match SDF* $master] && [string match $spare_prefix* [$inst getName]]} {
+        incr spares
     } elseif {[string match SDF* $master] && [$inst getName] ni $chained} {
         lappend unchained [$inst getName]
     }
@@ -609,13 +612,16 @@ if {[llength $unchained] > 0} {
     fail "[llength $unchained] scan flops on no chain, first [lindex $unchained 0]"
 }
 pass "[dict size $lengths] chains traced, lengths [dict values $lengths]"
+if {$spares > 0} {
+    pass "$spares spare scan flops left out by name"
+}
 
 # scan_en must reach every scan flop through a buffer tree.
 set enable_nets {}
 set wide {}
 set unreached 0
 foreach inst [$block getInsts] {
-    if {![string match SDF* [[$inst getMaster] getName]]} {
+    if {![string match SDF* [[$inst getMaster] getName]] || [string match $spare_prefix* [$inst getName]]} {
         continue
     }
     set source [source_of [[$inst findITerm SE] getNet]]
