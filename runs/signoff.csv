@@ -54,3 +54,17 @@ kotare_cmp-1.2,setup_slack_ns,0.059084
 kotare_cmp-1.2,synth_cells,21790
 kotare_cmp-1.2,timed_endpoints,31580
 kotare_cmp-1.2,wire_length_um,327568
+kotare_cmp-1.3,bench_objects_per_kcycle,8000
+kotare_cmp-1.3,cell_area_um2,4998.91
+kotare_cmp-1.3,core_area_um2,53311.8
+kotare_cmp-1.3,die_area_um2,53985.1
+kotare_cmp-1.3,excepted_endpoints,256
+kotare_cmp-1.3,exceptions,13
+kotare_cmp-1.3,hold_slack_ns,0.011393
+kotare_cmp-1.3,max_delays_ns,1
+kotare_cmp-1.3,period_ns,1
+kotare_cmp-1.3,power_mw,191.519
+kotare_cmp-1.3,setup_slack_ns,0.066339
+kotare_cmp-1.3,synth_cells,21790
+kotare_cmp-1.3,timed_endpoints,38693
+kotare_cmp-1.3,wire_length_um,325384
