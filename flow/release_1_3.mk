@@ -257,9 +257,19 @@ $(PICTURES)/$(R13_LEVEL)_routed.png: $(R13_FINAL)/kotare_cmp.def $(LANE_FINAL)/c
 	    $(OPENROAD) scripts/layout_picture.tcl \
 	    > $(@D)/$(R13_LEVEL)_routed.log 2>&1 || { tail -n 20 $(@D)/$(R13_LEVEL)_routed.log; exit 1; }
 
+# The spare clusters alone among the lanes and the banks
+$(PICTURES)/$(R13_LEVEL)_spares.png: $(R13_FINAL)/kotare_cmp.def $(LANE_FINAL)/cmp_lane.lef scripts/eco_picture.tcl
+	@mkdir -p $(@D)
+	PICTURE_DEF=$< PICTURE_KEEP='spare_*' PICTURE_PNG=$@ PICTURE_WIDTH=$(PICTURE_WIDTH_kotare_cmp) \
+	    $(OPENROAD) scripts/eco_picture.tcl \
+	    > $(@D)/$(R13_LEVEL)_spares.log 2>&1 || { tail -n 20 $(@D)/$(R13_LEVEL)_spares.log; exit 1; }
+
+doc/images/$(R13_LEVEL)_spares.png: $(PICTURES)/$(R13_LEVEL)_spares.png
+	convert $< -resize $(DOC_IMAGE_WIDTH_$(R13_LEVEL))x $@
+
 DOC_IMAGE_WIDTH_$(R13_LEVEL) = 1200
 
-r13-doc-images: doc/images/$(R13_LEVEL)_routed.png
+r13-doc-images: doc/images/$(R13_LEVEL)_routed.png doc/images/$(R13_LEVEL)_spares.png
 
 .PHONY: handoff-$(R13_LEVEL) pin-table-1.3 r13-doc-images
 

@@ -1,6 +1,6 @@
 # ============================================================================
 # eco_picture.tcl
-# PNG of the cells an ECO added to a top
+# PNG of the cells an ECO added, or of named cells
 # ============================================================================
 
 source build/tech/tech.tcl
@@ -20,22 +20,28 @@ read_def $::env(PICTURE_DEF)
 # Cells of the base layout
 # ----------------------------------------------------------------------------
 
-set channel [open $::env(PICTURE_BASE_DEF)]
+# With PICTURE_KEEP, the cells whose names match it stand alone instead.
 set base [dict create]
-set in_components 0
-while {[gets $channel line] >= 0} {
-    if {[regexp {^COMPONENTS } $line]} {
-        set in_components 1
-    } elseif {[regexp {^END COMPONENTS} $line]} {
-        break
-    } elseif {$in_components && [regexp {^\s*-\s+(\S+)\s} $line -> name]} {
-        dict set base $name 1
+set keep {}
+if {[info exists ::env(PICTURE_KEEP)]} {
+    set keep $::env(PICTURE_KEEP)
+} else {
+    set channel [open $::env(PICTURE_BASE_DEF)]
+    set in_components 0
+    while {[gets $channel line] >= 0} {
+        if {[regexp {^COMPONENTS } $line]} {
+            set in_components 1
+        } elseif {[regexp {^END COMPONENTS} $line]} {
+            break
+        } elseif {$in_components && [regexp {^\s*-\s+(\S+)\s} $line -> name]} {
+            dict set base $name 1
+        }
     }
-}
-close $channel
-if {[dict size $base] == 0} {
-    puts stderr "eco_picture: no components in $::env(PICTURE_BASE_DEF)"
-    exit 1
+    close $channel
+    if {[dict size $base] == 0} {
+        puts stderr "eco_picture: no components in $::env(PICTURE_BASE_DEF)"
+        exit 1
+    }
 }
 
 # Standard cells of the base, fill and every signal wire go, so that the new cells
@@ -46,7 +52,8 @@ foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
         continue
     }
-    if {[dict exists $base [$inst getName]] || [[$inst getMaster] getType] eq "CORE_SPACER"} {
+    set other [expr {$keep ne {} && ![string match $keep [$inst getName]]}]
+    if {$other || [dict exists $base [$inst getName]] || [[$inst getMaster] getType] eq "CORE_SPACER"} {
         odb::dbInst_destroy $inst
     } else {
         incr added
@@ -58,7 +65,11 @@ foreach net [$block getNets] {
         odb::dbWire_destroy $wire
     }
 }
-puts "eco_picture: $added added cells drawn"
+if {$added == 0} {
+    puts stderr "eco_picture: no cell to draw"
+    exit 1
+}
+puts "eco_picture: $added cells drawn"
 
 gui::set_display_controls "Instances/StdCells/*" visible true
 save_image -width $::env(PICTURE_WIDTH) \
