@@ -36,10 +36,31 @@ make rules in ``flow/functional_eco.mk``.
 A later release of a level can also be implemented again in a folder of
 its own (``build/LEVEL-RELEASE``), with the level's scripts, settings and
 constraints and its own netlist: the stage runner passes ``LEVEL_DIR`` to
-every stage, and ``DESIGN_OF_LEVEL-RELEASE`` names the level. Release 1.2 of
-the top is built so (``flow/release_1_2.mk``). Pin groups of ports that only
-a later release has stand in ``top_added_pin_groups`` and are placed only
-where the netlist has those ports.
+every stage, and ``DESIGN_OF_LEVEL-RELEASE`` names the level. Releases 1.2
+and 1.3 of the top are built so, by the shared rules of ``flow/respin.mk``,
+and each release's own targets are in ``flow/release_1_2.mk`` and
+``flow/release_1_3.mk``. Pin groups of ports that only a later release has
+stand in ``top_added_pin_groups`` and are placed only where the netlist has
+those ports.
+
+A release may add settings of its own in ``flow/config/release-N.tcl``,
+which every stage of its folder reads after the shared ones. Release 1.3
+uses them for two stages of its own and two additions to shared stages, as
+the following table gives.
+
+==============================  =============================================
+Stage                           Release 1.3 addition
+==============================  =============================================
+Spares (``flow/spares.tcl``)    After the scan swap: spare clusters placed,
+                                tied and fixed, with a plan of their places
+Global placement                Starts from the spare stage (``place_start``)
+Clock tree                      Delay cells at ``page_ready``
+                                (``port_hold_ports``), and the lane views
+                                that time ``scan_en`` (``lane_timing_view``)
+Shift repair                    Hold repair with the 1.3 shift constraints
+(``flow/shift_repair.tcl``)     after the tree; global routing starts from
+                                it (``route_start``)
+==============================  =============================================
 
 Every stage reads the technology set-up, which ``make tech`` generates into
 ``build/tech/`` from the installed kit with ``flow/tech/make_tech.tcl``. The

@@ -383,3 +383,72 @@ After a shift, ``rst_n`` and ``hresetn`` must both be asserted before the
 block is used. ``scan_en`` changes only while both clocks are stopped or at
 least one shift period before the next edge, and a capture cycle pulses one
 clock domain (Interface Specification, section 11).
+
+10. Release 1.3
+===============
+
+Release 1.3 is the top implemented again with the function of 1.2, on the
+1.2 floorplan and pin frame, with spare cells for later changes in metal
+and ``scan_en`` timed in shift mode. Every pin is where 1.2 has it, so the
+chip places it as section 1 gives. Its views are in
+``build/handoff/kotare_cmp-1.3``, written as 1.2's are, with the spare table
+``kotare_cmp.spares.csv`` beside them, and its pins are listed in
+``integration_pins-1.3.rst`` and ``integration_pins-1.3.csv``. The following
+table gives what changes for the chip, from run R023.
+
+================================  ==========================================================
+Item                              Release 1.3
+================================  ==========================================================
+ID                                0x4B430002, as 1.1 and 1.2
+Pins, chains, test time           As 1.2: 987 pins, 24 chains of at most 999 flops, a full
+                                  load in 9.99 us at 100 MHz
+Spare cells                       26 clusters of 25 spares (650), each with two tie cells,
+                                  over the four free columns of the top region, the strips
+                                  north and south of the banks and the two lane channels
+Shift constraints                 ``scan_en`` is an input on ``clk`` with a budget of 0 to
+                                  4 ns, and ``clk`` and ``hclk`` run in phase at the ports
+Shift constraints in the views    ``kotare_cmp.shift.sdc`` of the hand-off is the 1.3 file
+                                  with every budget resolved on the final database
+================================  ==========================================================
+
+10.1 Spare table
+----------------
+
+Each row of the spare table gives one spare's instance, cell, origin (um),
+orientation and cluster, generated from the final DEF by
+``scripts/spare_table.py``. The spares are named ``spare_NN_K`` and the
+cluster's tie cells ``spare_NN_tie_0`` (flop pins) and ``spare_NN_tie_1``
+(gate pins). A change in metal takes the cluster nearest its logic,
+disconnects the used inputs from the tie net, and joins them and the
+outputs to the design. A spare flop's clock pin is on a ``clk`` leaf, and
+it moves to the nearest ``hclk`` leaf for a change in the AHB domain. A
+used spare flop joins no chain unless the change wires its SI and SE, and
+chain 23 holds 999 of the 1,000 flops allowed, so such a flop goes on
+another core chain or on chain 19. The TIEHIx1 spare of each cluster gives
+constant ones. Spares count in no fault-coverage figure.
+
+10.2 Scan enable and the tester's sequence
+------------------------------------------
+
+Sign-off times ``scan_en`` in shift mode at SS and FF, at every SE pin of
+the top's 7,101 flops and 8 clock gates and at the four lanes' ``scan_en``
+pins, whose timing views carry the lanes' SE arcs. On the final layout with
+the flow's extraction (``make report-scan-enable``), the worst setup through
+``scan_en`` is +4,903.4 ps at SS (a lane pin) and the worst hold is
++75.5 ps at FF (a ready queue flop).
+
+A tester runs each pattern as follows.
+
+1. Load: ``scan_en`` high, ``clk`` and ``hclk`` at up to 100 MHz in phase.
+2. Stop both clocks, and bring ``scan_en`` low at least 10 ns before the
+   capture edge.
+3. Capture: one edge of ``clk`` or of ``hclk``, never both.
+4. Bring ``scan_en`` high at least 10 ns after the edge, with the clocks
+   stopped, and unload while the next pattern loads.
+
+After the last pattern, ``scan_en`` goes low with both clocks stopped,
+``rst_n`` is asserted for at least 32 ``clk`` cycles and ``hresetn`` for at
+least 8 ``hclk`` cycles, and the functional clocks start (Interface
+Specification, sections 9 and 11). The capture and reset-after-shift
+simulations of the final netlist run this sequence (``make
+check-capture``, ``make check-reset-shift``).

@@ -48,7 +48,8 @@ Port                   Dir    Width   Clock  Description
 ``hclk``               in     1       n/a    AHB-Lite clock, 250 MHz, asynchronous to clk
 ``hresetn``            in     1       hclk   AHB-Lite reset, active low
 ``hsel`` .. ``hresp``  n/a    n/a     hclk   AHB-Lite slave signals (section 8)
-``scan_en``            in     1       n/a    Scan shift enable
+``scan_en``            in     1       clk    Scan shift enable, timed in shift mode from
+                                             release 1.3 (section 11)
 ``scan_in``            in     24      n/a    Scan chain inputs, 20 bits before release 1.2
 ``scan_out``           out    24      n/a    Scan chain outputs, low in the RTL, 20 bits before
                                              release 1.2
@@ -524,31 +525,40 @@ apply.
 Every flip-flop is a scan flip-flop with a synchronous reset. ASAP7 scan
 flip-flops have only an inverting output, so a chain may invert its data.
 In the RTL the scan outputs are low and the scan inputs are unused. Shift
-runs at up to 100 MHz on ``clk`` and ``hclk`` with ``scan_en`` high.
+runs at up to 100 MHz on ``clk`` and ``hclk`` with ``scan_en`` high, and the
+two clocks are driven in phase at the ports. The spare flops of release 1.3
+are on no chain.
 
 The top's chains are given in the following table. Release 1.2 adds chains
 20 to 23 and spreads the top's ``clk`` flops over seven chains in place of
 three. The polarity of each chain follows from the final netlist and is
 listed in the release notes.
 
-======  ========  ==========================  ==============  ==========
-Chain   Clock     Holds                       Flops, 1.0/1.1  Flops, 1.2
-======  ========  ==========================  ==============  ==========
+======  ========  ==========================  ==============  ============
+Chain   Clock     Holds                       Flops, 1.0/1.1  Flops, 1.2,
+                                                              1.3
+======  ========  ==========================  ==============  ============
 0-15    ``clk``   lane N owns 4N to 4N+3      986 or 987      986 or 987
 16-18   ``clk``   the top's ``clk`` flops     2,285 / 2,329   998
 19      ``hclk``  the top's ``hclk`` flops    114             114
 20-23   ``clk``   the top's ``clk`` flops     absent          998 or 999
-======  ========  ==========================  ==============  ==========
+======  ========  ==========================  ==============  ============
 
 A full load takes as many shift cycles as the longest chain holds: 2,329 in
-release 1.1 and 999 in release 1.2.
+release 1.1 and 999 in releases 1.2 and 1.3.
 
 A shift overwrites every register, the counters of LANEn_STALLS and the
 AHB domain's registers included. After a shift, ``rst_n`` and ``hresetn``
 must both be asserted, each for its minimum length (section 9), before the
 block is used again.
 
-Neither mode times a change of ``scan_en``. It must change only while both
-clocks are stopped, or at least one shift period (10 ns) before the next
-edge of either clock. A capture cycle pulses one of ``clk`` and ``hclk``,
-because paths between the two domains are not timed.
+``scan_en`` must change only while both clocks are stopped, or at least one
+shift period (10 ns) before the next edge of either clock. A capture cycle
+pulses one of ``clk`` and ``hclk``, because paths between the two domains'
+registers are not timed.
+
+Release 1.3 times ``scan_en`` in shift mode as an input on ``clk`` with a
+budget of 0 to 4 ns, at every SE pin of the flops and clock gates of both
+domains and of the lanes, at SS and FF. The ``hclk`` domain's SE pins are
+timed against ``clk`` on the in-phase rule above. Releases 1.0 to 1.2 hold
+``scan_en`` constant in both modes and do not time its change.
