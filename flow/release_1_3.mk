@@ -159,7 +159,8 @@ R13_CHECK_VARIABLES := CHECKS_DIR=$(R13_CHECKS_DIR) LEVEL_DIR_top=$(R13_BUILD) \
                        XPROP_TOP_FILES="$(R13_FILES)" XPROP_BENCH=$(R13_SRC)/tb/xprop_tb.sv \
                        SCAN_BENCH=$(R13_SRC)/tb/scan_shift_tb.sv TOP_FINAL_VIEWS="$(R13_VIEWS)" \
                        SIGNOFF_RUNS_kotare_cmp="build/signoff/$(R13_LEVEL) build/signoff-1.3-timing" \
-                       FLAT_TOP_SDC_shift=$(R13_SHIFT_SDC) \
+                       FLAT_TOP_SDC_shift=$(R13_SHIFT_SDC) CELLS_SPARE_PLAN=$(R13_PLACE)/spares.tsv \
+                       CELLS_SHIFT_STAGE="2_shift $(R13_BUILD)/cts/2_shift.def" \
                        $(R13_SPARE_VARIABLES) SPARE_DEF=$(R13_FINAL)/kotare_cmp.def
 R13_CHECKS := check-scan-top check-scan-demo check-xprop check-margins-top check-vt-top check-cells-top \
               check-utilization-top check-clock-top check-rc-top check-correlation-top check-flat \

@@ -28,9 +28,11 @@ $(foreach release,$(RESPIN_RELEASES), \
     $(eval NETLIST_kotare_cmp-$(release) := build/kotare_cmp-$(release)/synth/kotare_cmp.v) \
     $(eval SETTINGS_kotare_cmp-$(release) = $$(TOP_SETTINGS) $(call respin_settings,$(release))))
 
-# The place stages shared with 1.0 hash the release's settings too.
-$(foreach release,$(RESPIN_RELEASES), \
-    $(eval build/kotare_cmp-$(release)/place/%: PLACE_SETTINGS += $(call respin_settings,$(release))))
+# The stages of a release's folder that hash PLACE_SETTINGS hash its own
+# settings too. The value is private, so that the lane's stages, which those
+# stages need, keep their own stamps.
+$(foreach release,$(RESPIN_RELEASES),$(if $(call respin_settings,$(release)), \
+    $(eval build/kotare_cmp-$(release)/%: private PLACE_SETTINGS := $(PLACE_SETTINGS) $(call respin_settings,$(release)))))
 
 respin_targets = $(foreach release,$(RESPIN_RELEASES),build/kotare_cmp-$(release)/$(1))
 

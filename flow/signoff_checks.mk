@@ -81,12 +81,18 @@ check-vt-%:
 # Clock-tree cells, delay cells and the don't-use list
 # ----------------------------------------------------------------------------
 
+# A release with a shift repair stage names it in CELLS_SHIFT_STAGE, and one
+# with spares gives their plan in CELLS_SPARE_PLAN.
+CELLS_SHIFT_STAGE ?=
+CELLS_SPARE_PLAN  ?=
 cells_env = $(call check_env,cell-use,$(1)) CELLS_GATE_INSTANCE=$(CELLS_GATE_INSTANCE) \
             CELLS_SDC=constraints/$(LEVEL_$(1)).func.sdc \
             CELLS_SWAP_DEF=$(call stage_db,$(1),place/4_taps.def) \
             CELLS_PLACED_DEF=$(call stage_db,$(1),place/8_placed.def) \
-            CELLS_REPAIR_DEFS="1_cts $(call stage_db,$(1),cts/1_cts.def) 2_global $(call stage_db,$(1),route/2_global.def) \
-                               1_eco $(call stage_db,$(1),eco/1_eco.def)"
+            CELLS_REPAIR_DEFS="1_cts $(call stage_db,$(1),cts/1_cts.def) $(CELLS_SHIFT_STAGE) \
+                               2_global $(call stage_db,$(1),route/2_global.def) \
+                               1_eco $(call stage_db,$(1),eco/1_eco.def)" \
+            CELLS_SPARE_PLAN=$(CELLS_SPARE_PLAN)
 
 check-cells-%:
 	@mkdir -p $(CHECKS_DIR)/cell-use

@@ -36,6 +36,19 @@ foreach {stage def_file} [setting CELLS_REPAIR_DEFS] {
     lappend repair_stages $stage [def_masters $def_file]
 }
 
+# Spare flops by instance, as the spare stage planned them
+set spare_flops [dict create]
+if {[info exists ::env(CELLS_SPARE_PLAN)] && $::env(CELLS_SPARE_PLAN) ne ""} {
+    foreach line [lrange [split [read_file [need_file $::env(CELLS_SPARE_PLAN)]] \n] 1 end] {
+        if {[llength [split $line \t]] >= 2} {
+            dict set spare_flops {*}[lrange [split $line \t] 0 1]
+        }
+    }
+    if {[dict size $spare_flops] == 0} {
+        give_up "$::env(CELLS_SPARE_PLAN) plans no spare"
+    }
+}
+
 set block [read_layout [setting CELLS_DEF]]
 
 proc plain_name {inst} {
@@ -139,7 +152,7 @@ add_table "Buffers and inverters on the clock network of [join $clock_ports {, }
 #     at which the instance is one, and off the clock network;
 #   clock gates, as the gate wrapper's own instance, on the clock network;
 #   scan flops, as the scan swap's twin of a plain flop of the same name that
-#     is not itself on the list.
+#     is not itself on the list, or as a spare of the spare stage's plan.
 # Every other instance of a listed master is a fault.
 set placed_delay 0
 dict for {name master} $placed {
@@ -193,6 +206,8 @@ foreach inst [$block getInsts] {
         if {[dict exists $before_swap $name] && [dict get $before_swap $name] ni $dont_use
             && [string match DFF* [dict get $before_swap $name]]} {
             dict incr usage "scan twin of a plain flop"
+        } elseif {[dict exists $spare_flops $name] && [dict get $spare_flops $name] eq $master} {
+            dict incr usage "spare flop of the spare plan"
         } else {
             dict lappend faults "scan flop that the swap did not place" $name
         }
