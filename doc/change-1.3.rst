@@ -333,7 +333,8 @@ route took 36 ps of hold from these paths after the clock-tree stage had
 met it. A first 1.3 build with a 40 ps guard (one HB2 cell) lost 45 ps
 there, to a slew buffer behind the delay cell and faster gates on the
 branches, and global route added three hold cells again. With 60 ps (an
-HB4 and an HB1 cell), global route added none on these paths. The stage
+HB4 and an HB1 cell), global route repaired no ``page_ready`` path. The
+stage
 prints the slack before and after and the cells chosen, and the 1.3 run
 record gives them with the clock arrivals and the hold cells of these
 paths at each stage and at sign-off.

@@ -209,7 +209,9 @@ the scan ports to 24 and spreads the top's ``clk`` flops over seven chains
 (16 to 18 and 20 to 23) of 998 or 999, in strips from west to east taken
 in the order of the chains' pins. The stitch and the constraints read the
 number of core chains from the scan ports (Kotare-CMP Release 1.2 Change
-and Implementation Plan).
+and Implementation Plan). Release 1.3 keeps these chains and adds 130
+spare scan flops, named ``spare_NN_K``, which join no chain (Kotare-CMP
+Release 1.3 Change and Implementation Plan).
 
 Clock gates are ASAP7 ICG cells behind a wrapper, with SE on ``scan_en``. The
 wrapper also opens the gate while its domain's synchronized reset is
