@@ -187,8 +187,8 @@ no layout and a typical view only.
 5. Scan
 =======
 
-The block has 20 scan chains in releases 1.0 and 1.1, and 24 in release
-1.2 (section 9), all with ``scan_en`` as the shift enable.
+The block has 20 scan chains in releases 1.0 and 1.1, and 24 in releases
+1.2 and 1.3 (sections 9 and 10), all with ``scan_en`` as the shift enable.
 Chain N runs from ``scan_in[N]`` to ``scan_out[N]``. The chains of the
 final netlists of R018, as ``make check-scan-top`` traced them with
 ``scripts/scan_chains.py``, are given in the following table.
@@ -218,9 +218,9 @@ chain ends on the first stage of a synchronizer. The order is that of the
 final netlist, and no separate scan-order file is written.
 
 Scan shift is timed with each level's own shift constraints. Both clocks
-run at 100 MHz, ``scan_en`` is held at 1, and every port has 4.0 ns of
-input and output delay, except ``rst_n``, which keeps its functional
-400 ps. Flat timing across the hierarchy (``make check-flat``) gave
+run at 100 MHz, ``scan_en`` is held at 1 (in release 1.3 it is timed, as
+section 10 gives), and every port has 4.0 ns of input and output delay,
+except ``rst_n``, which keeps its functional 400 ps. Flat timing across the hierarchy (``make check-flat``) gave
 +198.6 ps of setup slack at SS and +9.6 ps of hold slack at FF in shift
 mode, on the final layout of R018. In functional mode ``scan_en`` must be
 held low, and equivalence is proved with it at 0. In the RTL the scan

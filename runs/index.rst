@@ -61,6 +61,11 @@ R022   d24e1cd  kotare_cmp  release run   +82.9 ps     0         +9.6 ps   0    
 R022   d24e1cd  1.1 top     release run   +82.4 ps     0         +9.6 ps   0         0      SIGNOFF PASS --release, same DEF
 R022   d24e1cd  1.2 top     release run   +59.1 ps     0         +11.0 ps  0         0      SIGNOFF PASS --release, 3 own misses
 R023   5d9a8e4  1.3 top     sign-off      +66.3 ps     0         +11.4 ps  0         0      SIGNOFF PASS, recorded, 650 spares
+R024   185f784  cmp_lane    release run   +48.8 ps     0         +10.7 ps  0         0      SIGNOFF PASS --release, same DEF
+R024   185f784  kotare_cmp  release run   +82.9 ps     0         +9.6 ps   0         0      SIGNOFF PASS --release, same DEF
+R024   185f784  1.1 top     release run   +82.4 ps     0         +9.6 ps   0         0      SIGNOFF PASS --release, same DEF
+R024   185f784  1.2 top     release run   +59.1 ps     0         +11.0 ps  0         0      SIGNOFF PASS --release, same DEF
+R024   185f784  1.3 top     release run   +66.3 ps     0         +11.4 ps  0         0      SIGNOFF PASS --release, 3 own misses
 =====  =======  ==========  ============  ===========  ========  ========  ========  =====  ==============================
 
 2. RTL Freeze
