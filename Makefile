@@ -94,6 +94,7 @@ PHYSICAL_TARGETS ?=
 -include flow/release_1_2.mk
 -include flow/spares.mk
 -include flow/release_1_3.mk
+-include flow/release_1_4.mk
 
 # ----------------------------------------------------------------------------
 # Synthesis runs

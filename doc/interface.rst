@@ -393,9 +393,10 @@ own domain.
 ======  ==============  ======  ==========  ===================================================
 Offset  Name            Access  Reset       Description
 ======  ==============  ======  ==========  ===================================================
-0x000   ID              RO      0x4B430002  Bits 31:16 0x4B43, the block. Bits 15:0 the
+0x000   ID              RO      0x4B430003  Bits 31:16 0x4B43, the block. Bits 15:0 the
                                             register map's revision: 1 in release 1.0
-                                            (0x4B430001), 2 in releases 1.1 and 1.2.
+                                            (0x4B430001), 2 in releases 1.1 to 1.3,
+                                            3 from release 1.4.
 0x004   SCRATCH         RW      0x00000000  Free for software, hclk domain
 0x008   BRIDGE          RO      n/a         Bit 0 CORE_RESET: the core domain is in reset
 0x100   CTRL            WO      n/a         Bits 3:0 FLUSH: write 1 to request a flush of
@@ -408,7 +409,9 @@ Offset  Name            Access  Reset       Description
 0x118   LANE0_ESCAPES   RO      0x00000000  ``stat_escapes`` of lane 0
 0x11C   LANE0_STALLS    RO      0x00000000  From release 1.1: ``clk`` cycles in which
                                             ``in0_valid`` is high and ``in0_ready`` is low,
-                                            modulo 2^32. Reads zero in release 1.0.
+                                            modulo 2^32 in releases 1.1 to 1.3 and held at
+                                            0xFFFFFFFF from release 1.4. Reads zero in
+                                            release 1.0.
 0x120   LANE1_OBJECTS   RO      0x00000000  Lanes 1 to 3 follow at a stride of 0x10
 ======  ==============  ======  ==========  ===================================================
 
@@ -422,8 +425,12 @@ or two cycles.
 
 LANEn_STALLS (from release 1.1) counts how long the link receiver of lane N
 was held off: each rising edge of ``clk`` at which ``inN_valid`` is high and
-``inN_ready`` is low adds one, modulo 2^32, whether or not the beat is later
-taken. The counters are in the ``clk`` domain and are read through the
+``inN_ready`` is low adds one, whether or not the beat is later taken. In
+releases 1.1 to 1.3 the count wraps modulo 2^32. From release 1.4 it
+saturates: an edge that would add one to 0xFFFFFFFF leaves it at
+0xFFFFFFFF, and the counter holds that value until the core reset clears it.
+At 1 GHz a counter that stalls on every edge reaches the limit after about
+4.3 s. The counters are in the ``clk`` domain and are read through the
 register bridge like the lane counters. They behave as follows.
 
 - Lag: the core side of the bridge takes the whole 32-bit value at one
@@ -437,14 +444,18 @@ register bridge like the lane counters. They behave as follows.
   release (section 9.1) counts where ``inN_valid`` is high. ``rst_n`` is
   asynchronous, so a release within the setup and hold window of an edge can
   move r by one edge.
-- AHB reset: ``hresetn`` leaves the counters counting. A read that it
-  abandons has no effect on them.
+- AHB reset: ``hresetn`` leaves the counters counting, and a saturated
+  counter saturated. A read that it abandons has no effect on them.
 - A lane that is held off by ``page_ready``, or by a stream that compresses
   worse than 5:2, counts every edge that its source offers a beat and waits.
 
-Software tells the register maps apart by ID bits 15:0. A later revision
-only adds registers, so LANEn_STALLS is present where that field is 2 or
-more. Release 1.2 changes no register, so it keeps revision 2.
+Software tells the register maps apart by ID bits 15:0. Revision 2 adds
+LANEn_STALLS to revision 1 and changes no other register. Revision 3 keeps
+every register of revision 2 and changes only the meaning of LANEn_STALLS
+at its limit: it saturates at 0xFFFFFFFF where revision 2 wraps to zero. So
+LANEn_STALLS is present where that field is 2 or more, and a monitor may
+read 0xFFFFFFFF as "at least 2^32 - 1 stall cycles" only where it is 3 or
+more. Releases 1.2 and 1.3 change no register, so they keep revision 2.
 
 Core-domain registers occupy 0x100 to 0x1FF. The gaps between them and every
 address from 0x200 up read zero. Writes to read-only registers are ignored
