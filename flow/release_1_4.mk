@@ -48,6 +48,64 @@ $(R14_NETLIST): $(R14_SYNTH)/inputs.sha
 
 r14-synth: $(R14_NETLIST)
 
-.SECONDARY: $(R14_SRC)/inputs.sha $(R14_SYNTH)/inputs.sha
+# ----------------------------------------------------------------------------
+# Metal-only change on the routed 1.3 top
+# ----------------------------------------------------------------------------
 
-.PHONY: r14-sources r14-synth
+R14_MOVES := eco/release-1.4-moves.tsv
+DESIGN_OF_$(R14_LEVEL)  := kotare_cmp
+NETLIST_$(R14_LEVEL)    := $(R14_NETLIST)
+SETTINGS_$(R14_LEVEL)    = $(TOP_SETTINGS)
+
+$(R14_FINAL)/finish.sha: FORCE $(TECH) $(R13_FINAL)/finish.sha
+	$(call stage_stamp,flow/metal_eco.tcl $(TOP_SETTINGS) $(R14_TABLE) $(R14_MOVES) $(R13_FINAL)/finish.sha)
+
+$(R14_FINAL)/kotare_cmp.odb $(R14_FINAL)/kotare_cmp.def $(R14_FINAL)/kotare_cmp.v \
+$(R14_FINAL)/kotare_cmp.spef &: $(R14_FINAL)/finish.sha | $(R13_FINAL)/kotare_cmp.odb $(R13_FINAL)/kotare_cmp.spef
+	@rm -f $(R14_FINAL)/logs/usage.txt
+	$(call layout_stage,$(R14_LEVEL),flow/metal_eco.tcl,$(R14_FINAL),metal_eco, \
+	    ECO_BASE_DIR=$(R13_FINAL) ECO_SPARES=$(R14_TABLE) ECO_MOVES=$(R14_MOVES))
+	@sed -n '2,$$p' $(R14_FINAL)/reports/metal_eco.rpt
+
+$(R14_FINAL)/gds.sha: FORCE $(TECH) $(R14_FINAL)/finish.sha $(TOP_GDS_BLOCKS)
+	$(call write_stamp,flow/gds.py $(GDS_TECH) $(GDS_CELLS) $(TOP_GDS_BLOCKS) $(LANE_FINAL)/cmp_lane.lef \
+	    $(R14_FINAL)/finish.sha,$(TOP_GDS_ALLOW_EMPTY) $(TOP_VIA_LAYERS) $(GDS_VERSION))
+
+$(R14_FINAL)/kotare_cmp.gds: $(R14_FINAL)/gds.sha | $(R14_FINAL)/kotare_cmp.def
+	@mkdir -p $(@D)/logs
+	@echo "layout: $(R14_LEVEL) gds"
+	@/usr/bin/time -f 'gds: %e s, %M KB' -a -o $(@D)/logs/usage.txt \
+	    $(GDS_PYTHON) flow/gds.py --def $(@D)/kotare_cmp.def --lyt $(GDS_TECH) \
+	    $(addprefix --lef ,$(GDS_LEFS) $(LANE_FINAL)/cmp_lane.lef) $(addprefix --gds ,$(GDS_CELLS)) \
+	    $(addprefix --block ,$(TOP_GDS_BLOCKS)) --allow-empty '$(TOP_GDS_ALLOW_EMPTY)' \
+	    --via-layers '$(TOP_VIA_LAYERS)' --out $@ > $(@D)/logs/gds.log 2>&1 \
+	    || { tail -n 20 $(@D)/logs/gds.log; exit 1; }
+	@grep '^gds:' $(@D)/logs/gds.log
+
+# The plan's estimate: the change on the 1.3 top, timed on placement
+# parasitics, with nothing routed or written.
+$(R14_BUILD)/plan/estimate.rpt: $(R14_FINAL)/finish.sha | $(R13_FINAL)/kotare_cmp.odb
+	$(call layout_stage,$(R14_LEVEL),flow/metal_eco.tcl,$(@D),estimate, \
+	    ECO_BASE_DIR=$(R13_FINAL) ECO_SPARES=$(R14_TABLE) ECO_MOVES=$(R14_MOVES) ECO_ESTIMATE=$@)
+	@grep '^metal_eco:' $(@D)/logs/estimate.log
+	@cat $@
+
+r14-estimate: $(R14_BUILD)/plan/estimate.rpt
+
+# The views, each in a session of its own, as for 1.3.
+$(R14_FINAL)/view_%.sha: FORCE $(TECH) $(R14_FINAL)/finish.sha
+	$(call stage_stamp,flow/top_views.tcl $(PLACE_SETTINGS) constraints/kotare_cmp.func.sdc $(R14_FINAL)/finish.sha)
+
+$(R14_FINAL)/kotare_cmp.lef: $(R14_FINAL)/view_abstract.sha | $(R14_FINAL)/kotare_cmp.odb
+	$(call layout_stage,$(R14_LEVEL),flow/top_views.tcl,$(@D),view_abstract,VIEW=abstract)
+
+R14_VIEWS := $(addprefix $(R14_FINAL)/,kotare_cmp.lef kotare_cmp_SS.lib kotare_cmp_TT.lib kotare_cmp_FF.lib)
+
+r14-layout: $(R14_FINAL)/kotare_cmp.gds
+
+r14-final: r14-layout $(R14_VIEWS)
+
+.SECONDARY: $(R14_SRC)/inputs.sha $(R14_SYNTH)/inputs.sha $(R14_FINAL)/finish.sha $(R14_FINAL)/gds.sha \
+            $(foreach view,abstract SS TT FF,$(R14_FINAL)/view_$(view).sha)
+
+.PHONY: r14-sources r14-synth r14-estimate r14-layout r14-final
