@@ -95,6 +95,7 @@ PHYSICAL_TARGETS ?=
 -include flow/spares.mk
 -include flow/release_1_3.mk
 -include flow/release_1_4.mk
+-include flow/release_1_4_bench.mk
 
 # ----------------------------------------------------------------------------
 # Synthesis runs

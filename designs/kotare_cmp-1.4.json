@@ -76,7 +76,6 @@
       "+test=workload +seed=1",
       "+test=workload_edge +seed=13",
       "+test=random +seed=2",
-      "+test=backpressure +seed=3",
       "+test=crossings +seed=4",
       "+test=escapes +seed=5",
       "+test=flush +seed=6",
@@ -84,7 +83,8 @@
       "+test=core_reset +seed=8",
       "+test=ahb_reset +seed=9",
       "+test=both_resets +seed=10",
-      "+test=stalls +seed=14"
+      "+test=stalls +seed=14",
+      "+test=saturation +seed=16"
     ],
     "timescale": "1ns/1ps"
   },
