@@ -330,11 +330,25 @@ dict for {name state} $base_cells {
         lappend removed $name
     }
 }
+# Neighbours are nets that the router rerouted without a change of pins.
+# Clock and scan enable nets among them are marked, since the plan cannot
+# bar them from the router's repair.
 set rerouted 0
+set neighbours {}
 set final_wires [wire_shapes]
 dict for {name shape} $final_wires {
     if {![dict exists $base_wires $name] || [dict get $base_wires $name] ne $shape} {
         incr rerouted
+        if {![dict exists $touched $name]} {
+            set net [$block findNet $name]
+            set kind signal
+            if {[$net getSigType] eq "CLOCK"} {
+                set kind clock
+            } elseif {[string match scan_enable* $name] || $name eq $scan_enable_port} {
+                set kind scan_enable
+            }
+            lappend neighbours [list $name $kind]
+        }
     }
 }
 
@@ -352,9 +366,13 @@ puts $channel [format "%-28s %12d" cells_added [llength $added]]
 puts $channel [format "%-28s %12d" cells_removed [llength $removed]]
 puts $channel [format "%-28s %12d" cells_changed [llength $changed]]
 puts $channel [format "%-28s %12d" nets_rerouted $rerouted]
+puts $channel [format "%-28s %12d" neighbours_rerouted [llength $neighbours]]
 puts $channel [format "%-28s %12d" router_violations $route_violations]
 puts $channel [format "%-28s %12d" violations_final $final_violations]
 puts $channel [format "%-28s %12d" antenna_violations $antenna_violations]
+foreach item $neighbours {
+    puts $channel [format "neighbour %-40s %s" {*}$item]
+}
 foreach name $added {
     puts $channel "added   $name"
 }

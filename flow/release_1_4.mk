@@ -103,9 +103,68 @@ R14_VIEWS := $(addprefix $(R14_FINAL)/,kotare_cmp.lef kotare_cmp_SS.lib kotare_c
 
 r14-layout: $(R14_FINAL)/kotare_cmp.gds
 
+# ----------------------------------------------------------------------------
+# Sign-off of the 1.4 top
+# ----------------------------------------------------------------------------
+
+r14-signoff-timing: $(R14_FINAL)/kotare_cmp.def $(R14_FINAL)/kotare_cmp.gds $(R14_NETLIST)
+	$(SIGNOFF) run signoff/kotare_cmp-1.4.toml -j $(SIGNOFF_JOBS) --only slack,electrical,clocks,frozen \
+	    --out build/signoff-1.4-timing
+
+r14-signoff: $(R14_FINAL)/kotare_cmp.def $(R14_FINAL)/kotare_cmp.gds $(R14_NETLIST)
+	$(SIGNOFF) run signoff/kotare_cmp-1.4.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
 r14-final: r14-layout $(R14_VIEWS)
+
+# ----------------------------------------------------------------------------
+# Checks of the 1.4 top
+# ----------------------------------------------------------------------------
+
+# The chains, the flat timing, the timing model, the clock arrivals, the
+# four-state reset, the capture and reset-after-shift tests and the spare
+# check, on the 1.4 layout and netlist with the 1.3 shift constraints.
+R14_CHECKS_DIR := build/checks-1.4
+R14_CHECK_VARIABLES := CHECKS_DIR=$(R14_CHECKS_DIR) LEVEL_DIR_top=$(R14_BUILD) \
+                       TOP_SCAN_NETLIST=$(R14_FINAL)/kotare_cmp.v TOP_CHAIN_RULES="$(R13_CHAIN_RULES)" \
+                       XPROP_TOP_FILES="$(R14_FILES)" XPROP_BENCH=$(R14_SRC)/tb/xprop_tb.sv \
+                       SCAN_BENCH=$(R14_SRC)/tb/scan_shift_tb.sv TOP_FINAL_VIEWS="$(R14_VIEWS)" \
+                       SIGNOFF_RUNS_kotare_cmp="build/signoff/$(R14_LEVEL) build/signoff-1.4-timing" \
+                       FLAT_TOP_SDC_shift=$(R13_SHIFT_SDC)
+R14_CHECKS := check-scan-top check-scan-demo check-xprop check-flat check-model-top check-clock-top \
+              check-capture check-capture-demo check-reset-shift check-reset-shift-demo
+
+r14-checks: r14-final
+	@failed=""; \
+	for check in $(R14_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check $(R14_CHECK_VARIABLES) || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "r14-checks: failed:$$failed"; exit 1; fi; \
+	echo "r14-checks: every check passed"
+
+# ----------------------------------------------------------------------------
+# Equivalence of the 1.4 top
+# ----------------------------------------------------------------------------
+
+# The final 1.4 netlist against the 1.4 RTL, and the final 1.3 netlist
+# against the same RTL, which must show a difference.
+R14_EQ_DIR := build/eq/$(R14_LEVEL)
+
+$(R14_EQ_DIR)/files.txt: $(R14_SRC)/applied
+	@mkdir -p $(@D)
+	printf '%s\n' $(R14_FILES) > $@
+
+eq-1.4: $(TECH) $(R14_EQ_DIR)/files.txt $(R14_FINAL)/kotare_cmp.v $(R14_NETLIST)
+	$(EQ_TOP_RUN) $(R14_FINAL)/kotare_cmp.v $(R14_SYNTH)/stages $(R14_EQ_DIR)/files.txt $(R14_EQ_DIR)/final
+
+eq-1.4-demo: $(TECH) $(R14_EQ_DIR)/files.txt $(R13_FINAL)/kotare_cmp.v $(R14_NETLIST)
+	@status=0; $(EQ_TOP_RUN) $(R13_FINAL)/kotare_cmp.v $(R14_SYNTH)/stages $(R14_EQ_DIR)/files.txt \
+	    $(R14_EQ_DIR)/release-1.3 || status=$$?; \
+	if [ $$status -ne 1 ]; then echo "eq-1.4-demo: ended with $$status, not with a difference"; exit 1; fi
+	@echo "eq-1.4-demo: the final 1.3 netlist differs from the 1.4 RTL, as it must"
+
+.PHONY: r14-checks eq-1.4 eq-1.4-demo
 
 .SECONDARY: $(R14_SRC)/inputs.sha $(R14_SYNTH)/inputs.sha $(R14_FINAL)/finish.sha $(R14_FINAL)/gds.sha \
             $(foreach view,abstract SS TT FF,$(R14_FINAL)/view_$(view).sha)
 
-.PHONY: r14-sources r14-synth r14-estimate r14-layout r14-final
+.PHONY: r14-sources r14-synth r14-estimate r14-layout r14-final r14-signoff-timing r14-signoff
