@@ -41,9 +41,9 @@ and no timing or slew repair runs after the change.
 In the 1.3 netlist each lane's counter is 32 SDFHx1 flops whose next state
 is a function of the count, the registered stall bit ``in_stall[N]`` and
 the core reset alone. Synthesis built each lane's next-state logic in its
-own way, but in every lane the inverted stall bit (the flop's QN, through a
-buffer) reaches the logic on one net, which feeds the increment and the hold
-terms of every bit. A search over every net of each lane's logic, with the
+own way, but in every lane the inverted stall bit (the flop's QN, through
+one to three buffers) reaches the logic on one net, which feeds the
+increment and the hold terms of every bit. A search over every net of each lane's logic, with the
 net forced to its value ORed or ANDed with the all-ones condition and the
 next state simulated against the saturating count on 600 vectors (all ones,
 one bit short, dense and random counts, with random stall and reset), found
@@ -52,16 +52,18 @@ all ones gives the saturating count, and no single later net does.
 
 So in each lane that net gets a gate of the form ``stall_n' = stall_n |
 (P & U)``, where P is the all-ones condition of the low bits 0 to k and U
-that of bits k+1 to 31. The gate's output takes every load of the old net
-but the scan chain's, which stays on the flop's QN.
+that of bits k+1 to 31. The gate's output takes every load of that net,
+which carries no scan path. The next flop's scan input stays on the stall
+flop's QN (lanes 0 and 1) or on the first buffer after it (lanes 2 and 3).
 
 The counters' carry chain already computes P: synthesis built each
 increment as a ripple of OR gates over the flops' QN outputs, whose nets
-hold "bits 0 to k are not all ones" for every k. A late k saves spares but
+hold "bits 0 to k are not all ones" for every k, and some of these nets
+have an inverter that gives the all-ones polarity. A late k saves spares but
 arrives late, since each stage adds about 30 ps at SS. Counted from the
 clock source, the stall net is required at 960 to 1010 ps and the count
-flops' outputs arrive at about 450 ps. Each spare stage costs 60 to 90 ps
-at SS (they are RVT x1 cells on wires of up to 50 um), so P is taken where
+flops' outputs arrive at about 450 ps. Each spare stage costs 50 to 90 ps
+at SS (they are RVT x1 cells, on wires of up to 60 um), so P is taken where
 it arrives by about 780 ps, and U is built in at most three levels.
 
 The table below gives each lane's choice. P is either an existing net of
@@ -73,7 +75,7 @@ Lane  P (bits 0 to k)           P gate          U bits   Spares (clusters)  Fina
 0     chain, bits 0 to 19       NOR2 with q20   21-31    9 (02, 06)         AO21x1
 1     chain, bits 0 to 15       NOR2 with q16   17-31    12 (06, 09)        AO32x1
 2     chain, bits 0 to 16       NOR2 with q17   18-31    11 (06, 08)        AO32x1
-3     chain net, bits 0 to 14   none            15-31    13 (02, 03, 06)    AO32x1
+3     chain inverter, 0 to 14   none            15-31    13 (02, 03, 06)    AO32x1
 ====  ========================  ==============  =======  =================  ==========
 
 The final gates stand in cluster 06, among the loads of the four stall nets.
@@ -81,7 +83,8 @@ An AO32 takes P and two partial products of U on its A inputs and the stall
 net on both B inputs. The AO21 of lane 0 takes P and U on A1 and A2 and the
 stall net on B. AO32 and AO221 gates serve as AND gates with their other
 inputs left on the tie cell, and OA22 gates as AND gates with A2 and B2
-left there. A NOR2 of two QN outputs gives the AND of two count bits
+left there. So only the inputs that the table names leave the tie net: 28
+of the used spares keep 60 input pins on it. A NOR2 of two QN outputs gives the AND of two count bits
 directly.
 
 2.2 ID revision 3
@@ -124,7 +127,9 @@ stay tied and open.
 
 Each input connection below is estimated as the Manhattan distance between
 its driver and the spare, from the places in the 1.3 layout and the spare
-table. In all, the change adds about 2.6 mm of wire. The longest
+table. An input pair on one net (the B pins of the final AO32 gates) is one
+connection. In all, the inputs add about 2.4 mm of wire and the outputs
+about 0.1 mm. The longest
 connections, 40 to 60 um, are those of lanes 1 and 2 from the count flops
 to clusters 08 and 09, of the final gates' partial products, and of the ID
 decode to cluster 04.
@@ -180,7 +185,7 @@ spare_06_10  AO32x1   06       lane 2 stall low, or the count at 0xFFFFFFFF  A1 
 spare_04_21  AO21x1   04       hrdata[0], or the ID address                  A1 56, A2 60, B 34
 ===========  =======  =======  ============================================  =================================
 
-The final gates drive the moved loads at 4 to 11 um, and the ID gate drives
+The final gates drive the moved loads at 2 to 11 um, and the ID gate drives
 its buffer at 7 um.
 
 5. Expected timing
@@ -200,7 +205,7 @@ Paths through          Setup SS (ps)   Hold FF (ps)     Worst stage
 lane 0 stall gate      128.6           79.1             P from the chain
 lane 1 stall gate      159.8           82.6             P from the chain
 lane 2 stall gate      101.4           100.0            P from the chain
-lane 3 stall gate      130.8           111.2            U, three levels
+lane 3 stall gate      130.8           111.2            P from the chain
 count flops' outputs   91.5 or more    31.7 or more     added load
 ID gate                1,334.6         258.5            none
 =====================  ==============  ===============  ============
@@ -211,8 +216,11 @@ each. The worst of them, the lane 2 carry-chain net of bits 0 to 16, reads
 91.5 ps. The expected sign-off figures
 are therefore the 1.3 ones: 66.3 ps of setup at SS and 11.4 ps of hold at
 FF in the functional mode, with the worst path still ``page_ready`` into
-the page reader. The shift mode is unchanged, because no scan pin, clock
-pin or ``scan_en`` net moves and the spares' SE pins stay tied.
+the page reader. No scan pin, clock pin or ``scan_en`` pin moves, and the
+spares' SE pins stay tied. The router may still reroute a clock or
+``scan_en`` net as a neighbour (section 6), so the shift mode is signed off
+again like the functional mode, and the ECO report names every rerouted
+net that the plan did not list.
 
 6. Routing
 ==========
@@ -230,12 +238,15 @@ settings. 123 nets change pins and are rerouted:
 - the gate tie nets of the six clusters, which lose the used inputs.
 
 The plan allows 40 more nets (163 in all) for neighbours that the detailed
-router rips up and routes again to clear its own violations. Metal and via
+router rips up and routes again to clear its own violations. The stage
+cannot bar clock and ``scan_en`` nets from that repair, so its report lists
+each neighbour and marks those nets. Metal and via
 layers M1 to M5 and V1 to V4 are expected to change, and M6, M7, V5 and V6
 may change on the 40 to 60 um connections. M8, M9 and V7, V8 carry only the
 power grid and must not change, and neither must any base layer (well,
-diffusion, implant, poly, gate cut, active contacts). The mask layer
-comparison of the 1.3 and 1.4 GDS (section 7) lists the layers that did.
+diffusion, implant, poly, gate cut, active contacts). Sign-off's [frozen]
+table holds M8, M9, V7 and V8 (section 7), and the mask layer comparison
+of the 1.3 and 1.4 GDS lists every layer that changed.
 
 7. Sign-off and checks
 ======================
@@ -243,7 +254,8 @@ comparison of the 1.3 and 1.4 GDS (section 7) lists the layers that did.
 signoff/kotare_cmp-1.4.toml includes the locked top limits. Its synthesized
 netlist is the 1.4 RTL resynthesized, and its [frozen] table starts from the
 final 1.3 DEF and keeps ``base_layers``, ``clock_tree``, ``pins``,
-``pin_order`` and ``outline`` with no exception. Its own goals are:
+``pin_order``, ``outline`` and ``ports``, and the layers M8, M9, V7 and V8,
+with no exception. Its own goals are:
 
 - ``cells_added``, ``cells_removed``, ``cells_resized`` and ``cells_moved``
   at 0;
@@ -260,6 +272,26 @@ table: every unused spare is held as in 1.3, every used spare to its row,
 and the remaining clusters and the reach of the spare flops are reported.
 The equivalence tool must prove the final 1.4 netlist equal to the patched
 RTL and must refuse the final 1.3 netlist against it.
+
+The project's other target checks are taken as follows. The flat timing,
+the timing model and the clock arrivals are measured again on 1.4, because
+the wires changed. The cell, threshold and utilization checks, the stage
+margins, the RC estimate and the estimate's correlation are carried from
+1.3: no cell changed, the ECO has no placement or clock-tree stage, and
+its global route covers 131 nets. Sign-off measures IR drop, power and the
+electrical limits on the 1.4 layout itself.
+
+The capture and reset-after-shift tests on the 1.4 netlist also close the
+test gaps that release 1.3 left. A copy of the netlist with a wrong clock-gate
+enable, and one with a lane's ``scan_en`` held high, must each fail the
+capture test, and the reset-after-shift demonstration without ``hresetn``
+starts from a load that makes it fail on every seed.
+
+The hand-off views (LEF, SS, TT and FF Liberty, netlist, SPEF and both
+modes' SDC) are written again from the 1.4 database. The Liberty arc of
+``hrdata[0]`` gains the ID gate's delay. The plan is reviewed by a reviewer
+who had no part in it, and the findings are recorded in the design review
+(Kotare-CMP Design Review, section 5).
 
 The bench places each lane's counter a few counts below 0xFFFFFFFF and
 stalls through the limit, on the 1.4 RTL and on the final 1.4 netlist. The
@@ -280,6 +312,6 @@ input (1.2 against 1.3).
 - The detailed router may fail to reach a pin in a dense region (a pin
   without an access point). The stage then removes the wires of the named
   nets too and routes again.
-- 46 spares leave 604, but the six clusters around the register block lose
-  most of their AO32 and NOR2 gates. A later change there has the spare
-  flops and the gates of clusters 04, 06 and the lane channels.
+- 46 spares leave 604, but clusters 02, 03, 08 and 09 around the register
+  block lose all their AO32 and NOR2 gates. A later change there has the
+  spare flops, the gates of clusters 04 and 06, and the lane channels.
