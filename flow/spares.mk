@@ -5,7 +5,9 @@
 
 # The mix and the cluster count come from the release's plan and have no
 # default, so a check without them fails. SPARE_FLAGS=--placed checks a
-# layout before its clock tree.
+# layout before its clock tree. SPARE_USED names the spare table of a metal
+# change, whose spares the check then holds to its rows and the hand-off
+# table marks as used.
 SPARE_LEVEL    ?= kotare_cmp-1.3
 SPARE_DEF      ?= build/$(SPARE_LEVEL)/final/kotare_cmp.def
 SPARE_PLAN     ?= build/$(SPARE_LEVEL)/place/spares.tsv
@@ -14,6 +16,7 @@ SPARE_CLUSTERS ?=
 SPARE_RADIUS   ?= 30
 SPARE_FLAGS    ?=
 SPARE_TABLE    ?= build/handoff/spares.csv
+SPARE_USED     ?=
 
 SPARE_DIR      := $(CHECKS_DIR)/spares
 SPARE_DEMO_DIR := $(CHECKS_DIR)/spares-demo
@@ -32,11 +35,12 @@ check_spares = python3 scripts/check_spares.py --def $(1) $(addprefix --lef ,$(S
 # Spare check
 # ----------------------------------------------------------------------------
 
-check-spares: $(SPARE_DEF) $(SPARE_PLAN)
+check-spares: $(SPARE_DEF) $(SPARE_PLAN) $(SPARE_USED)
 	@$(spare_settings)
 	@rm -rf $(SPARE_DIR)
 	@mkdir -p $(SPARE_DIR)
-	@$(call check_spares,$(SPARE_DEF),$(SPARE_DIR)) > $(SPARE_DIR)/check.log; status=$$?; \
+	@status=0; $(call check_spares,$(SPARE_DEF),$(SPARE_DIR)) $(addprefix --used ,$(SPARE_USED)) \
+	    > $(SPARE_DIR)/check.log || status=$$?; \
 	    cat $(SPARE_DIR)/check.log; exit $$status
 
 # ----------------------------------------------------------------------------
@@ -75,8 +79,8 @@ check-spares-demo: $(SPARE_DEF) $(SPARE_PLAN)
 # Hand-off spare table
 # ----------------------------------------------------------------------------
 
-spare-table: $(SPARE_DEF)
+spare-table: $(SPARE_DEF) $(SPARE_USED)
 	@mkdir -p $(dir $(SPARE_TABLE))
-	python3 scripts/spare_table.py --def $(SPARE_DEF) --out $(SPARE_TABLE)
+	python3 scripts/spare_table.py --def $(SPARE_DEF) $(addprefix --used ,$(SPARE_USED)) --out $(SPARE_TABLE)
 
 .PHONY: check-spares check-spares-demo spare-table

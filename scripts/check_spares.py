@@ -5,10 +5,15 @@
 # ============================================================================
 """Usage: scripts/check_spares.py --def FILE --lef FILE... --plan FILE
        --mix CELL=COUNT,... --clusters N [--radius UM] [--clock PORT] [--placed]
-       --report FILE
+       [--used TABLE] --report FILE
 
 --placed takes a layout before its clock tree, in which a spare flop's clock
-pin may be on the clock port's own net."""
+pin may be on the clock port's own net.
+
+--used takes the table of a metal change (instance, cell, cluster, computes,
+pins), whose spares are held to their rows instead of being tied and open.
+The radius is then no target, and the reach of the unused spare flops is
+reported instead."""
 
 import argparse
 import math
@@ -26,6 +31,8 @@ CLOCK_PATH = re.compile(r"^(BUF|INV|CKINV|ICG)")
 PLACEMENT = re.compile(r"\+\s*(FIXED|PLACED|COVER)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\S+)")
 CONNECTION = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
 PLAN_HEADER = ["instance", "cell", "x", "y", "orient", "cluster"]
+USED_HEADER = ["instance", "cell", "cluster", "computes", "pins"]
+TIED = "tie"
 OPENDB_ORIENT = {"R0": "N", "R90": "W", "R180": "S", "R270": "E",
                  "MY": "FN", "MX": "FS", "MYR90": "FE", "MXR90": "FW"}
 SHOWN = 5
@@ -167,6 +174,39 @@ def cluster_of(name):
     return int(name.split("_")[1])
 
 
+def net_name(name):
+    """DEF escapes bus brackets, a table need not."""
+    return name.replace("\\", "")
+
+
+def read_used(path):
+    """Rows of a change's spare table as {instance: (cell, cluster, computes,
+    {pin: net or TIED})}."""
+    used = {}
+    with open(path) as table:
+        rows = [line.rstrip("\n").split("\t") for line in table if line.strip() and not line.startswith("#")]
+    if not rows or rows[0] != USED_HEADER:
+        raise Failure(f"{path}: the header is not {' '.join(USED_HEADER)}")
+    for row in rows[1:]:
+        if len(row) != len(USED_HEADER) or not row[4].strip():
+            raise Failure(f"{path}: unparsed row {' '.join(row)}")
+        instance, cell, cluster, computes, pin_text = (field.strip() for field in row)
+        pins = {}
+        for item in pin_text.split():
+            pin, _, net = item.partition("=")
+            if not pin or not net or pin in pins:
+                raise Failure(f"{path}: pin item '{item}' of {instance} is not PIN=NET or repeats a pin")
+            pins[pin] = net
+        if instance in used:
+            raise Failure(f"{path}: {instance} has two rows")
+        if not cluster.isdigit():
+            raise Failure(f"{path}: cluster '{cluster}' of {instance} is not a number")
+        used[instance] = (cell, int(cluster), computes, pins)
+    if not used:
+        raise Failure(f"{path}: no row")
+    return used
+
+
 def instance_order(name):
     return int(name.rsplit("_", 1)[1])
 
@@ -188,6 +228,8 @@ class Spares:
         self.notes = []
         self.centres = {}
         self.worst = None
+        self.used = read_used(args.used) if args.used else None
+        self.reach = None
         cells = {self.components[name][0] for group in (self.spares, self.ties) for names in group.values()
                  for name in names}
         missing = sorted(cell for cell in cells if cell not in self.masters)
@@ -270,11 +312,32 @@ class Spares:
             distances.append((distance, name, number))
         distances.sort(reverse=True)
         self.worst = distances[0]
+        if self.used is not None:
+            self.measure_reach(flops)
+            return
         self.notes.append(f"coverage: {len(flops)} top flops, worst {self.worst[1]} at {self.worst[0]:.2f} um "
                           f"from cluster {self.worst[2]:02d}")
         self.fail("coverage", f"top flops farther than {radius:g} um from a complete cluster",
                   [f"{name} ({distance:.2f} um, cluster {number:02d})" for distance, name, number in distances
                    if distance > radius])
+
+    # Reach of the unused spare flops, a figure only
+    def measure_reach(self, flops):
+        free = [name for names in self.spares.values() for name in names
+                if name not in self.used and TOP_FLOP.match(self.components[name][0])]
+        if not free:
+            self.notes.append("reach: no unused spare flop")
+            return
+        centres = [(name, self.centre(name)) for name in free]
+        farthest = None
+        for flop in flops:
+            x, y = self.centre(flop)
+            distance, spare = min((math.hypot(x - spare_x, y - spare_y), name) for name, (spare_x, spare_y) in centres)
+            if farthest is None or distance > farthest[0]:
+                farthest = (distance, flop, spare)
+        self.reach = farthest
+        self.notes.append(f"reach: {len(free)} unused spare flops, farthest top flop {farthest[1]} at "
+                          f"{farthest[0]:.2f} um from {farthest[2]}")
 
     # Placement
     def check_placement(self, plan_path):
@@ -322,6 +385,8 @@ class Spares:
         untied, unclocked, driven = [], [], []
         for number, names in sorted(self.spares.items()):
             for name in sorted(names, key=instance_order):
+                if self.used and name in self.used:
+                    continue
                 for pin, (direction, use) in sorted(self.masters[self.components[name][0]]["pins"].items()):
                     if use in ("POWER", "GROUND"):
                         continue
@@ -342,6 +407,89 @@ class Spares:
         self.fail("inputs", "spare inputs not tied to a tie cell of their cluster", untied)
         self.fail("clock", f"spare clock pins not on the {clock} tree", unclocked)
         self.fail("outputs", "spare outputs not open", driven)
+
+    # Used spares against the change's table
+    def check_used(self, clock):
+        strangers, cells, clusters, unknown, tied_outputs, unlisted = [], [], [], [], [], []
+        tied, moved, untied, unloaded, contended, undriven, unclocked = [], [], [], [], [], [], []
+        for name, (cell, cluster, computes, pins) in sorted(self.used.items()):
+            match = SPARE.match(name)
+            if not match or name not in self.components:
+                strangers.append(name)
+                continue
+            master = self.components[name][0]
+            if cell != master:
+                cells.append(f"{name} is {master}, the table says {cell}")
+            number = int(match.group(1))
+            if cluster != number:
+                clusters.append(f"{name} in cluster {cluster:02d}")
+            lef_pins = {pin: value for pin, value in self.masters[master]["pins"].items()
+                        if value[1] not in ("POWER", "GROUND")}
+            unknown += [f"{name}/{pin}" for pin in sorted(pins) if pin not in lef_pins]
+            tied_outputs += [f"{name}/{pin}" for pin, net in sorted(pins.items())
+                             if net == TIED and lef_pins.get(pin, ("INPUT",))[0] != "INPUT"]
+            unlisted += [f"{name}/{pin}" for pin, (direction, use) in sorted(lef_pins.items())
+                         if pin not in pins and use != "CLOCK"]
+
+            # Left as built for 1.3, tied and open
+            wired = [pin for pin, net in pins.items() if net != TIED and pin in lef_pins
+                     and self.wired(name, pin, lef_pins[pin][0], number)]
+            if not wired and any(net != TIED for net in pins.values()):
+                tied.append(name)
+                continue
+
+            for pin, (direction, use) in sorted(lef_pins.items()):
+                net = self.pin_nets.get((name, pin))
+                if pin not in pins:
+                    problem = self.clock_problem(net, clock, False) if use == "CLOCK" else None
+                    if problem:
+                        unclocked.append(f"{name}/{pin} {problem}")
+                    continue
+                if pins[pin] == TIED and direction != "INPUT":
+                    continue
+                if pins[pin] == TIED:
+                    problem = self.tie_problem(net, number)
+                    if problem:
+                        untied.append(f"{name}/{pin} {problem}")
+                    continue
+                if net is None or net_name(net) != net_name(pins[pin]):
+                    moved.append(f"{name}/{pin} on {net or 'no net'}, the table says {pins[pin]}")
+                    continue
+                if direction == "INPUT":
+                    if not self.drivers(net):
+                        undriven.append(f"{name}/{pin} on {net}")
+                    continue
+                others = [driver for driver in self.drivers(net) if driver != (name, pin) and driver[0] != "PIN"]
+                if others:
+                    contended.append(f"{name}/{pin} on {net} with {' '.join(others[0])}")
+                loads = [(instance, load) for instance, load in self.nets[net] if (instance, load) != (name, pin)
+                         and (instance == "PIN" or self.pin_direction(instance, load) in ("INPUT", "INOUT"))]
+                if not loads:
+                    unloaded.append(f"{name}/{pin} on {net}")
+
+        self.fail("table", "table rows that are not spares of the layout", strangers)
+        self.fail("table", "table rows of another cell than the layout", cells)
+        self.fail("table", "table rows of another cluster than the name", clusters)
+        self.fail("table", "table pins that the cell lacks", unknown)
+        self.fail("table", f"output pins that the table marks {TIED}", tied_outputs)
+        self.fail("table", "used spare pins that the table leaves out", unlisted)
+        self.fail("used", "spares in the table that the layout leaves tied", tied)
+        self.fail("used", "used spare pins on other nets than in the table", moved)
+        self.fail("used", "used spare pins not tied to a tie cell of their cluster", untied)
+        self.fail("used", "used spare outputs without a load", unloaded)
+        self.fail("used", "used spare outputs on a net with another driver", contended)
+        self.fail("used", "used spare inputs on a net without a driver", undriven)
+        self.fail("clock", f"used spare clock pins not on the {clock} tree", unclocked)
+
+    def wired(self, name, pin, direction, number):
+        """A pin that the change has connected: an input off its tie net, or
+        an output on a net of its own."""
+        net = self.pin_nets.get((name, pin))
+        if net is None:
+            return False
+        if direction == "INPUT":
+            return self.tie_problem(net, number) is not None
+        return self.nets[net] != [(name, pin)]
 
     def tie_problem(self, net, number):
         if net is None:
@@ -402,13 +550,21 @@ def parse_mix(text):
 
 
 def write_report(path, def_path, spares, radius, verdict):
+    used = spares.used
     with open(path, "w") as report:
         report.write(f"# Generated by scripts/check_spares.py from {def_path}.\n\n")
-        report.write(f"{'Cluster':<9}{'Centre x (um)':>15}{'Centre y (um)':>15}{'Spares':>8}{'Ties':>6}\n")
+        report.write(f"{'Cluster':<9}{'Centre x (um)':>15}{'Centre y (um)':>15}{'Spares':>8}{'Ties':>6}")
+        report.write(f"{'Used':>6}{'Free':>6}\n" if used is not None else "\n")
         for number in sorted(set(spares.spares) | set(spares.ties)):
             x, y = spares.centres.get(number, (math.nan, math.nan))
-            report.write(f"{number:02d}{'':<7}{x:>15.3f}{y:>15.3f}{len(spares.spares.get(number, [])):>8}"
-                         f"{len(spares.ties.get(number, [])):>6}\n")
+            names = spares.spares.get(number, [])
+            report.write(f"{number:02d}{'':<7}{x:>15.3f}{y:>15.3f}{len(names):>8}"
+                         f"{len(spares.ties.get(number, [])):>6}")
+            if used is not None:
+                taken = sum(1 for name in names if name in used)
+                report.write(f"{taken:>6}{len(names) - taken:>6}\n")
+            else:
+                report.write("\n")
         spare_count = sum(len(names) for names in spares.spares.values())
         tie_count = sum(len(names) for names in spares.ties.values())
         if spares.worst:
@@ -417,10 +573,22 @@ def write_report(path, def_path, spares, radius, verdict):
         else:
             worst = "none"
         report.write("\n")
-        for figure, value in (("Spare count", spare_count), ("Tie count", tie_count),
-                              ("Cluster count", len(spares.spares)),
-                              ("Worst flop distance", worst), ("Radius", f"{radius:g} um")):
+        if used is None:
+            figures = [("Worst flop distance", worst), ("Radius", f"{radius:g} um")]
+        else:
+            reach = "none"
+            if spares.reach:
+                reach = f"{spares.reach[0]:.2f} um ({spares.reach[1]}, {spares.reach[2]})"
+            figures = [("Used spares", len(used)), ("Unused flop reach", reach)]
+        for figure, value in [("Spare count", spare_count), ("Tie count", tie_count),
+                              ("Cluster count", len(spares.spares))] + figures:
             report.write(f"{figure:<21}{value}\n")
+
+        # Used spares
+        if used:
+            report.write(f"\n{'Instance':<14}{'Cell':<22}{'Computes'}\n")
+            for name in sorted(used, key=lambda name: [int(part) if part.isdigit() else 0 for part in name.split("_")]):
+                report.write(f"{name:<14}{used[name][0]:<22}{used[name][2]}\n")
         report.write("\n")
         for line in spares.fails:
             report.write(line + "\n")
@@ -437,6 +605,7 @@ def main():
     parser.add_argument("--radius", type=float, default=30.0)
     parser.add_argument("--clock", default="clk")
     parser.add_argument("--placed", action="store_true")
+    parser.add_argument("--used")
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
 
@@ -449,6 +618,8 @@ def main():
         spares.check_coverage(mix, args.radius)
         spares.check_placement(args.plan)
         spares.check_connections(args.clock, args.placed)
+        if spares.used is not None:
+            spares.check_used(args.clock)
     except (Failure, OSError, ValueError, KeyError) as error:
         verdict = f"spares: FAIL cannot check: {error}"
         with open(args.report, "w") as report:
@@ -463,6 +634,10 @@ def main():
         print(line)
     worst = f", worst flop {spares.worst[0]:.2f} um" if spares.worst else ""
     summary = f"{len(spares.spares)} clusters, {spare_count} spares, {tie_count} ties{worst}, radius {args.radius:g} um"
+    if spares.used is not None:
+        reach = f"{spares.reach[0]:.2f} um" if spares.reach else "none"
+        summary = (f"{len(spares.spares)} clusters, {spare_count} spares of which {len(spares.used)} used, "
+                   f"{tie_count} ties, unused flop reach {reach}")
     if spares.fails:
         verdict = f"spares: FAIL {len(spares.fails)} kind{'s' if len(spares.fails) > 1 else ''} of miss, {summary}"
     else:

@@ -1,23 +1,62 @@
 #!/usr/bin/env python3
 # ============================================================================
 # spare_fault.py
-# Layout copy with one spare cell fault
+# Layout copy with a spare cell fault or connected spares
 # ============================================================================
-"""Usage: scripts/spare_fault.py DEF OUT (--move UM | --join)
+"""Usage: scripts/spare_fault.py DEF OUT (--move UM | --join | --use TABLE
+       [--load NET=INSTANCE/PIN]...)
 
 --move shifts the first spare of the COMPONENTS section by UM in x. --join
 takes the output pin Y of the first spare gate off its own net, if it has
 one, and adds it to the first signal net of the NETS section that holds no
-spare."""
+spare.
+
+--use connects the spares of a change's table as its rows say, in the
+connections alone, creating the nets that the layout lacks. Each --load
+moves one more pin onto a net, such as the function pin that a new output
+drives."""
 
 import argparse
 import re
 import sys
 from pathlib import Path
 
+from check_spares import TIED, Failure, net_name, read_used
+
 SPARE_LINE = re.compile(r"^(\s*- (spare_\d{2}_\d+) (\S+) .*\(\s*)(-?\d+)(\s+-?\d+\s*\).*)$", re.M)
 UNITS = re.compile(r"^UNITS DISTANCE MICRONS (\d+) ;", re.M)
 NET_START = re.compile(r"^(\s*- (\S+))( .*\+ USE SIGNAL.*)$", re.M)
+NET_NAME = re.compile(r"^\s*- (\S+)", re.M)
+NET_COUNT = re.compile(r"^NETS (\d+) ;", re.M)
+COMPONENT_NAME = re.compile(r"^\s*- (\S+) \S+", re.M)
+
+
+def rewire(text, moves):
+    """Moves each (instance, pin) of a list onto its net, by the names that
+    a table uses, and returns the new DEF text."""
+    nets_at = text.index("\nNETS ")
+    end_at = text.index("\nEND NETS", nets_at)
+    head, nets, tail = text[:nets_at], text[nets_at:end_at], text[end_at:]
+    components = head[head.index("\nCOMPONENTS "):head.index("\nEND COMPONENTS")]
+    instances = {net_name(name): name for name in COMPONENT_NAME.findall(components)}
+    existing = {net_name(name): name for name in NET_NAME.findall(nets)}
+    created = {}
+    for instance, pin, net in moves:
+        if instance not in instances:
+            raise Failure(f"no instance {instance}")
+        raw = instances[instance]
+        connection = f"( {raw} {pin} )"
+        nets = re.sub(rf"\s*\(\s*{re.escape(raw)}\s+{re.escape(pin)}\s*\)", "", nets)
+        if net in existing:
+            start = re.search(rf"^\s*- {re.escape(existing[net])}(?=\s)", nets, re.M)
+            nets = nets[:start.end()] + f" {connection}" + nets[start.end():]
+        else:
+            created.setdefault(net, []).append(connection)
+    for net, connections in created.items():
+        nets += f"\n    - {net} {' '.join(connections)} + USE SIGNAL ;"
+    count = NET_COUNT.search(nets)
+    nets = nets[:count.start(1)] + str(int(count.group(1)) + len(created)) + nets[count.end(1):]
+    return head + nets + tail
 
 
 def main():
@@ -27,11 +66,26 @@ def main():
     fault = parser.add_mutually_exclusive_group(required=True)
     fault.add_argument("--move", type=float, metavar="UM")
     fault.add_argument("--join", action="store_true")
+    fault.add_argument("--use", type=Path, metavar="TABLE")
+    parser.add_argument("--load", action="append", default=[], metavar="NET=INSTANCE/PIN")
     args = parser.parse_args()
 
     text = args.def_file.read_text()
     nets_at = text.index("\nNETS ")
-    if args.move is not None:
+    if args.use:
+        try:
+            moves = [(instance, pin, net) for instance, (_, _, _, pins) in read_used(args.use).items()
+                     for pin, net in pins.items() if net != TIED]
+            for item in args.load:
+                net, _, target = item.partition("=")
+                instance, _, pin = target.rpartition("/")
+                moves.append((instance, pin, net))
+            text = rewire(text, moves)
+        except Failure as error:
+            sys.exit(f"spare_fault: {error}")
+        print(f"spare_fault: {len(moves) - len(args.load)} spare pins connected as {args.use} says, "
+              f"{len(args.load)} load{'' if len(args.load) == 1 else 's'} moved")
+    elif args.move is not None:
         spare = SPARE_LINE.search(text)
         if not spare:
             sys.exit(f"spare_fault: no spare in {args.def_file}")
