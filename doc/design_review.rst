@@ -229,3 +229,64 @@ G11   The count of tied inputs was wrong, and the        low       The plan give
       distance to a cluster was not defined.                       line between centres, with the route distance
                                                                    of the farthest flops.
 ====  =================================================  ========  ==============================================  ============================
+
+5. Release 1.4 Findings
+=======================
+
+The release 1.4 plan was reviewed after its placement estimate and before
+its first ECO run, with the requirements, the change, the plan, its two
+tables and the routed 1.3 top, by a reviewer who had no part in them. The
+reviewer simulated every used spare from its cell function with the tied
+pins low, every lane's next state on 6,376 counts against the saturating
+count, and ``hrdata[0]`` over all 1,024 addresses, and recounted the
+spares, nets, wire lengths and timing figures. None of that showed a fault
+in the logic. The faults were in the tests, the checks and the wording.
+Each row gives the failing case, its severity, the fix now in the Release
+1.4 Change and ECO Plan, the testbench or the flow, and the test or run
+that covers it.
+
+The table lists every finding.
+
+====  =================================================  ========  ==============================================  ============================
+Row   Failing case                                       Severity  Fix, or reason for none                         Covered by
+====  =================================================  ========  ==============================================  ============================
+H1    The 1.3 testbench expects ID 0x4B430002 and a      medium    A testbench patch with ID 0x4B430003, a         ``make bench-1.4``,
+      stall count that wraps, its near-limit run works             saturating model, and a ``saturation`` run in   ``bench-1.4-demo``,
+      only on RTL, and the sign-off list has no                    the sign-off list that places each lane's       ``bench-1.4-netlist``,
+      saturation run, so a mutant of the compare                   count near the limit by RTL name, or at the     ``bench-1.4-netlist-demo``
+      would survive.                                               counter flops' D pins in a final netlist.       (final 1.3 netlist fails)
+H2    The plan's test stalls through the limit but does  medium    The ``saturation`` run asserts an AHB reset     ``bench-1.4`` and the five
+      not hold a saturated counter across the AHB reset            during a read of a saturated counter and a      faulty designs of
+      or clear it with the core reset.                             core reset of the minimum 32 cycles, and reads  ``bench-1.4-demo``;
+                                                                   before and after each.                          ``formal-1.4``
+H3    The two test gaps of 1.3 (wrong clock-gate         medium    Faulty netlist copies for both, and a reset     The capture and
+      enable, lane scan_en held high) and the                      demonstration whose load sets up the failing    reset-after-shift demos
+      seed-dependent reset demonstration are not in                case.                                           of ``r14-checks``
+      the plan.
+H4    The router may reroute clock or scan_en nets as    medium    The ECO report lists every rerouted net that    ECO report (two scan_en
+      neighbours (two scan_en nets in the first run),              the plan did not, marking clock and scan_en     nets, no clock net);
+      and ``clock_tree`` holds cells, not wires, so                nets, and the shift mode is signed off again.   sign-off slack in both
+      "the shift mode is unchanged" is not assured.                                                                modes
+H5    Nothing fails if M8, M9, V7 or V8 change.          medium    [frozen] holds those layers, and ``ports``.     Sign-off ``frozen``
+H6    The plan does not say which of the project's       medium    Flat timing, the timing model and the clock     ``r14-checks``; plan
+      target checks run again on 1.4 and which are                 arrivals run again. Cells, thresholds,          section 7
+      carried from 1.3.                                            utilization, stage margins, the RC estimate
+                                                                   and correlation are carried, because no cell
+                                                                   changed and the ECO has no such stage.
+H7    Lane 3's worst new path is P from the chain, not   low       Corrected.                                      Plan section 5
+      U.
+H8    The chain nets' polarity and the stall net's       low       Reworded: some chain nets have an inverter;     Plan section 2.1
+      buffers and scan loads do not fit lanes 2 and 3.             the scan input stays on the QN or the first
+                                                                   buffer.
+H9    "Each used spare's inputs leave the tie" while 60  low       Only the listed pins leave the tie.             Spare check with the
+      inputs of 28 spares must stay tied.                                                                          change's table
+H10   The wire total counts the B pins of the final      low       One connection a net; 2.4 mm of inputs and      Plan section 4
+      gates twice, and the stage delays and load                   0.1 mm of outputs; 50 to 90 ps a stage; loads
+      distances are stated loosely.                                at 2 to 11 um.
+H11   The hand-off views are not mentioned, though the   low       The views and both modes' SDC are written       ``handoff``
+      ID gate changes the ``hrdata[0]`` arc.                       again from the 1.4 database.
+H12   The plan does not say where the review is kept.    low       This section.                                   This table
+H13   A run is cited by its number.                      low       None: a run's number is its name in the run     None
+                                                                   records.
+H14   Cluster 04 loses no AO32 or NOR2 gate.             low       Corrected to clusters 02, 03, 08 and 09.        Plan section 8
+====  =================================================  ========  ==============================================  ============================

@@ -131,7 +131,8 @@ R14_CHECK_VARIABLES := CHECKS_DIR=$(R14_CHECKS_DIR) LEVEL_DIR_top=$(R14_BUILD) \
                        SIGNOFF_RUNS_kotare_cmp="build/signoff/$(R14_LEVEL) build/signoff-1.4-timing" \
                        FLAT_TOP_SDC_shift=$(R13_SHIFT_SDC)
 R14_CHECKS := check-scan-top check-scan-demo check-xprop check-flat check-model-top check-clock-top \
-              check-capture check-capture-demo check-reset-shift check-reset-shift-demo
+              check-capture check-capture-demo check-reset-shift check-reset-shift-demo \
+              check-spares-1.4 check-spares-1.4-demo check-mask-layers check-mask-layers-demo
 
 r14-checks: r14-final
 	@failed=""; \
@@ -163,6 +164,37 @@ eq-1.4-demo: $(TECH) $(R14_EQ_DIR)/files.txt $(R13_FINAL)/kotare_cmp.v $(R14_NET
 	@echo "eq-1.4-demo: the final 1.3 netlist differs from the 1.4 RTL, as it must"
 
 .PHONY: r14-checks eq-1.4 eq-1.4-demo
+
+# ----------------------------------------------------------------------------
+# Hand-off
+# ----------------------------------------------------------------------------
+
+# The 1.4 top's views beside the earlier releases', both modes' constraints
+# resolved on its own database, the spare table with the used spares
+# marked, and the list of mask layers that differ from the 1.3 top.
+R14_HANDOFF := $(HANDOFF)/$(R14_LEVEL)
+
+handoff-$(R14_LEVEL): r14-final
+	@rm -rf $(R14_HANDOFF)
+	@mkdir -p $(R14_HANDOFF)/logs
+	cp $(addprefix $(R14_FINAL)/,kotare_cmp.gds kotare_cmp.v kotare_cmp.spef) $(R14_VIEWS) $(R14_HANDOFF)/
+	@$(foreach mode,func shift,echo "handoff: $(R14_LEVEL) $(mode) constraints"; \
+	    DESIGN=kotare_cmp LEVEL_DIR=$(R14_BUILD) SDC=constraints/kotare_cmp.func.sdc MODE=$(mode) \
+	    MODE_SDC=$(if $(filter shift,$(mode)),$(R13_SHIFT_SDC)) \
+	    HANDOFF_SDC=$(R14_HANDOFF)/kotare_cmp.$(mode).sdc \
+	    $(PNR) flow/handoff_sdc.tcl > $(R14_HANDOFF)/logs/sdc_$(mode).log 2>&1 \
+	    || { tail -n 20 $(R14_HANDOFF)/logs/sdc_$(mode).log; exit 1; };)
+	@$(MAKE) --no-print-directory spare-table-1.4
+	@$(MAKE) --no-print-directory check-mask-layers MASK_REPORT=$(R14_HANDOFF)/kotare_cmp.mask_layers.rpt \
+	    > $(R14_HANDOFF)/logs/mask_layers.log 2>&1 || { tail -n 20 $(R14_HANDOFF)/logs/mask_layers.log; exit 1; }
+	@tail -n 1 $(R14_HANDOFF)/logs/mask_layers.log
+	@ls $(R14_HANDOFF)
+
+handoff: handoff-$(R14_LEVEL)
+
+.PHONY: handoff-$(R14_LEVEL)
+
+PHYSICAL_TARGETS += r14-final
 
 .SECONDARY: $(R14_SRC)/inputs.sha $(R14_SYNTH)/inputs.sha $(R14_FINAL)/finish.sha $(R14_FINAL)/gds.sha \
             $(foreach view,abstract SS TT FF,$(R14_FINAL)/view_$(view).sha)
