@@ -68,3 +68,17 @@ kotare_cmp-1.3,setup_slack_ns,0.066339
 kotare_cmp-1.3,synth_cells,21790
 kotare_cmp-1.3,timed_endpoints,38693
 kotare_cmp-1.3,wire_length_um,325384
+kotare_cmp-1.4,bench_objects_per_kcycle,8000
+kotare_cmp-1.4,cell_area_um2,4998.91
+kotare_cmp-1.4,core_area_um2,53311.8
+kotare_cmp-1.4,die_area_um2,53985.1
+kotare_cmp-1.4,excepted_endpoints,256
+kotare_cmp-1.4,exceptions,13
+kotare_cmp-1.4,hold_slack_ns,0.011393
+kotare_cmp-1.4,max_delays_ns,1
+kotare_cmp-1.4,period_ns,1
+kotare_cmp-1.4,power_mw,191.521
+kotare_cmp-1.4,setup_slack_ns,0.065061
+kotare_cmp-1.4,synth_cells,21425
+kotare_cmp-1.4,timed_endpoints,38693
+kotare_cmp-1.4,wire_length_um,327633
