@@ -192,7 +192,38 @@ handoff-$(R14_LEVEL): r14-final
 
 handoff: handoff-$(R14_LEVEL)
 
-.PHONY: handoff-$(R14_LEVEL)
+# ----------------------------------------------------------------------------
+# Pictures
+# ----------------------------------------------------------------------------
+
+# The routed 1.4 top as 1.3's picture draws it, and the used spares alone
+# with the wires of the change's new nets, in the part of the top region
+# between lane 1 and the first banks that holds them.
+R14_PICTURE_AREA := 185 0 255 70
+R14_USED := $(shell sed -n 's/^\(spare_[0-9]*_[0-9]*\)\t.*/\1/p' $(R14_TABLE))
+
+$(PICTURES)/$(R14_LEVEL)_routed.png: $(R14_FINAL)/kotare_cmp.def $(LANE_FINAL)/cmp_lane.lef \
+        scripts/layout_picture.tcl
+	@mkdir -p $(@D)
+	DESIGN=kotare_cmp PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=$(PICTURE_WIDTH_kotare_cmp) \
+	    $(OPENROAD) scripts/layout_picture.tcl \
+	    > $(@D)/$(R14_LEVEL)_routed.log 2>&1 || { tail -n 20 $(@D)/$(R14_LEVEL)_routed.log; exit 1; }
+
+$(PICTURES)/$(R14_LEVEL)_change.png: $(R14_FINAL)/kotare_cmp.def $(LANE_FINAL)/cmp_lane.lef scripts/eco_picture.tcl \
+        $(R14_TABLE)
+	@mkdir -p $(@D)
+	PICTURE_DEF=$< PICTURE_KEEP='$(R14_USED)' PICTURE_NETS='eco14_*' PICTURE_PNG=$@ \
+	    PICTURE_AREA='$(R14_PICTURE_AREA)' PICTURE_WIDTH=1600 $(OPENROAD) scripts/eco_picture.tcl \
+	    > $(@D)/$(R14_LEVEL)_change.log 2>&1 || { tail -n 20 $(@D)/$(R14_LEVEL)_change.log; exit 1; }
+
+DOC_IMAGE_WIDTH_$(R14_LEVEL) = 1000
+
+doc/images/$(R14_LEVEL)_%.png: $(PICTURES)/$(R14_LEVEL)_%.png
+	convert $< -resize $(DOC_IMAGE_WIDTH_$(R14_LEVEL))x $@
+
+r14-doc-images: doc/images/$(R14_LEVEL)_routed.png doc/images/$(R14_LEVEL)_change.png
+
+.PHONY: handoff-$(R14_LEVEL) r14-doc-images
 
 PHYSICAL_TARGETS += r14-final
 

@@ -20,7 +20,8 @@ read_def $::env(PICTURE_DEF)
 # Cells of the base layout
 # ----------------------------------------------------------------------------
 
-# With PICTURE_KEEP, the cells whose names match it stand alone instead.
+# With PICTURE_KEEP, the cells whose names match one of its patterns stand
+# alone instead.
 set base [dict create]
 set keep {}
 if {[info exists ::env(PICTURE_KEEP)]} {
@@ -52,16 +53,35 @@ foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
         continue
     }
-    set other [expr {$keep ne {} && ![string match $keep [$inst getName]]}]
+    set other [expr {$keep ne {}}]
+    foreach pattern $keep {
+        if {[string match $pattern [$inst getName]]} {
+            set other 0
+        }
+    }
     if {$other || [dict exists $base [$inst getName]] || [[$inst getMaster] getType] eq "CORE_SPACER"} {
         odb::dbInst_destroy $inst
     } else {
         incr added
     }
 }
+# PICTURE_NETS names nets whose wires stay, such as those of a metal change.
+set nets {}
+if {[info exists ::env(PICTURE_NETS)]} {
+    set nets $::env(PICTURE_NETS)
+}
 foreach net [$block getNets] {
     set wire [$net getWire]
-    if {![$net isSpecial] && $wire ne "NULL"} {
+    if {[$net isSpecial] || $wire eq "NULL"} {
+        continue
+    }
+    set shown 0
+    foreach pattern $nets {
+        if {[string match $pattern [$net getName]]} {
+            set shown 1
+        }
+    }
+    if {!$shown} {
         odb::dbWire_destroy $wire
     }
 }
@@ -71,8 +91,14 @@ if {$added == 0} {
 }
 puts "eco_picture: $added cells drawn"
 
+# PICTURE_AREA (x0 y0 x1 y1 in um) draws a part of the die alone.
+set area {}
+if {[info exists ::env(PICTURE_AREA)]} {
+    set area [list -area $::env(PICTURE_AREA)]
+}
+
 gui::set_display_controls "Instances/StdCells/*" visible true
-save_image -width $::env(PICTURE_WIDTH) \
+save_image -width $::env(PICTURE_WIDTH) {*}$area \
     -display_option {Nets/Power false} \
     -display_option {Nets/Ground false} \
     $::env(PICTURE_PNG)
