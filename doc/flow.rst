@@ -62,6 +62,21 @@ Shift repair                    Hold repair with the 1.3 shift constraints
                                 it (``route_start``)
 ==============================  =============================================
 
+A change in metal alone runs as one stage on a routed top
+(``flow/metal_eco.tcl``), as release 1.4 does on the 1.3 top. It reads a
+table of used spares, with the net on every pin, and a table of the base
+cells' pins that move to new nets, and refuses a table whose cell, pin or
+tie does not match the layout. It removes the wires of every net whose
+pins changed and routes those nets again, first globally and then in
+detail, with the level's layers and router settings. No placement, sizing
+or repair runs, so every cell keeps its master and place. Its report gives
+the timing before and after, the counts of cells added, removed or changed
+(all zero for a metal change), the rerouted nets, the neighbours that the
+router rerouted without a change of pins (clock and ``scan_en`` nets
+marked), and the router's violations. With ``ECO_ESTIMATE`` it stops after
+the netlist change and times the new paths on placement parasitics, which
+a plan can quote before any ECO run (``make r14-estimate``).
+
 Every stage reads the technology set-up, which ``make tech`` generates into
 ``build/tech/`` from the installed kit with ``flow/tech/make_tech.tcl``. The
 set-up only tightens the kit's own choices. It holds the following

@@ -452,3 +452,39 @@ least 8 ``hclk`` cycles, and the functional clocks start (Interface
 Specification, sections 9 and 11). The capture and reset-after-shift
 simulations of the final netlist run this sequence (``make
 check-capture``, ``make check-reset-shift``).
+
+11. Release 1.4
+===============
+
+Release 1.4 is the 1.3 top with a change in metal alone: the stall
+counters saturate, and ID reads 0x4B430003. Every cell, pin and base-layer
+shape is where 1.3 has it, so the chip places it as section 1 gives and
+its 1.3 pin table holds. Its views are in ``build/handoff/kotare_cmp-1.4``,
+written from the 1.4 database as 1.3's are, with the spare table and the
+list of mask layers that differ from 1.3 beside them. The following table
+gives what changes, from run R025.
+
+================================  ==========================================================
+Item                              Release 1.4
+================================  ==========================================================
+ID                                0x4B430003, register-map revision 3
+LANEn_STALLS                      Holds at 0xFFFFFFFF until the core reset, where 1.3 wraps
+                                  to zero. Reset, lag and read as 1.1
+Software                          Where ID bits 15:0 are 3 or more, 0xFFFFFFFF means at
+                                  least 2^32 - 1 stall cycles. A monitor that reads the
+                                  counters less often than every 4.3 s can tell a long
+                                  stall from a short one only there (Interface
+                                  Specification, section 8.2)
+Mask layers                       M2 to M7 and V1 to V6 change. M1, M8, M9, V7, V8 and every
+                                  base layer are 1.3's (``kotare_cmp.mask_layers.rpt``)
+Spare cells                       46 of the 650 spares are used, in clusters 02, 03, 04,
+                                  06, 08 and 09, marked ``used`` in ``kotare_cmp.spares.csv``.
+                                  No spare flop is used
+Pins, chains, test time           As 1.3
+Timing                            Setup +65.1 ps at SS and hold +11.4 ps at FF (1.3: +66.3
+                                  and +11.4 ps). ``hrdata[0]`` is about 50 ps later at SS
+Power, workload, TT               191.5 mW for the block (est.), as 1.3
+================================  ==========================================================
+
+A mask set moves from 1.3 to 1.4 with new masks for the changed metal and
+via layers alone.

@@ -147,7 +147,11 @@ flops cost about 0.2 mW of clock power, and a stalled stream changes them
 on most cycles anyway. The counters are selected behind the 1.0 read
 multiplexer, which keeps its own net, so that the change can be made as a
 functional ECO on the routed 1.0 top. The Kotare-CMP Release 1.1 Change and
-ECO Plan gives their placement, scan chains and timing.
+ECO Plan gives their placement, scan chains and timing. From release 1.4 a
+counter at all ones holds until the core reset. The gate-level change gates
+each lane's registered stall bit with the counter's all-ones condition,
+built from spare cells of the 1.3 top and the counter's own carry chain
+(Kotare-CMP Release 1.4 Change and ECO Plan, section 2).
 
 5. Clocks and Resets
 ====================
