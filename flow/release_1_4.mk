@@ -122,16 +122,19 @@ r14-final: r14-layout $(R14_VIEWS)
 
 # The chains, the flat timing, the timing model, the clock arrivals, the
 # four-state reset, the capture and reset-after-shift tests and the spare
-# check, on the 1.4 layout and netlist with the 1.3 shift constraints.
+# check, on the 1.4 layout and netlist with the 1.3 shift constraints. The
+# capture test reads each clock gate's enable from the 1.3 netlist, which a
+# faulty 1.4 copy cannot move.
 R14_CHECKS_DIR := build/checks-1.4
 R14_CHECK_VARIABLES := CHECKS_DIR=$(R14_CHECKS_DIR) LEVEL_DIR_top=$(R14_BUILD) \
                        TOP_SCAN_NETLIST=$(R14_FINAL)/kotare_cmp.v TOP_CHAIN_RULES="$(R13_CHAIN_RULES)" \
                        XPROP_TOP_FILES="$(R14_FILES)" XPROP_BENCH=$(R14_SRC)/tb/xprop_tb.sv \
                        SCAN_BENCH=$(R14_SRC)/tb/scan_shift_tb.sv TOP_FINAL_VIEWS="$(R14_VIEWS)" \
                        SIGNOFF_RUNS_kotare_cmp="build/signoff/$(R14_LEVEL) build/signoff-1.4-timing" \
-                       FLAT_TOP_SDC_shift=$(R13_SHIFT_SDC)
+                       FLAT_TOP_SDC_shift=$(R13_SHIFT_SDC) SCAN_ENABLE_NETLIST=$(R13_FINAL)/kotare_cmp.v
 R14_CHECKS := check-scan-top check-scan-demo check-xprop check-flat check-model-top check-clock-top \
-              check-capture check-capture-demo check-reset-shift check-reset-shift-demo \
+              check-capture check-capture-demo check-capture-gate-demo check-capture-lane-demo \
+              check-reset-shift check-reset-shift-hresetn-demo \
               check-spares-1.4 check-spares-1.4-demo check-mask-layers check-mask-layers-demo
 
 r14-checks: r14-final

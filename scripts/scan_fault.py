@@ -4,15 +4,19 @@
 # Netlist copy with one scan chain fault
 # ============================================================================
 """Usage: scripts/scan_fault.py NETLIST OUT (--cut N | --swap N M | --reclock N PORT
-                                            | --move FLOP NEXT BEFORE | --enable FLOP SOURCE)
+                                            | --move FLOP NEXT BEFORE | --enable FLOP SOURCE
+                                            | --connect INSTANCE PIN SOURCE)
 
 Flops are counted from 0 in the order of their SI pins in the file. --move
 takes instance names: FLOP leaves its chain, whose next flop NEXT (towards
 scan_out) then reads FLOP's scan input, and joins the chain of BEFORE just
 ahead of it, so one chain loses a flop and another gains one. --enable moves
 the SE pin of the flop named FLOP onto SOURCE, which is a net, a constant
-such as 1'b1, or qn:OTHER for the net on the QN pin of flop OTHER. An
-escaped instance name may be given without its backslash."""
+such as 1'b1, or qn:OTHER for the net on the QN pin of flop OTHER.
+--connect moves one scalar pin of any instance, a clock gate's ENA or a
+lane's scan_en say, onto SOURCE, which is a net, a constant or PIN:OTHER
+for the net on pin PIN of instance OTHER. An escaped instance name may be
+given without its backslash."""
 
 import argparse
 import re
@@ -21,8 +25,6 @@ from pathlib import Path
 
 SI_PIN = re.compile(r"\.SI\((\\\S+ |[^()\s]+)\)")
 CLK_PIN = re.compile(r"\.CLK\((\\\S+ |[^()\s]+)\)")
-SE_PIN = re.compile(r"\.SE\((\\\S+ |[^()\s]+)\)")
-QN_PIN = re.compile(r"\.QN\((\\\S+ |[^()\s]+)\)")
 OPEN_NET = "scan_fault_open"
 
 
@@ -36,6 +38,7 @@ def main():
     fault.add_argument("--reclock", nargs=2, metavar=("N", "PORT"))
     fault.add_argument("--move", nargs=3, metavar=("FLOP", "NEXT", "BEFORE"))
     fault.add_argument("--enable", nargs=2, metavar=("FLOP", "SOURCE"))
+    fault.add_argument("--connect", nargs=3, metavar=("INSTANCE", "PIN", "SOURCE"))
     args = parser.parse_args()
 
     text = args.netlist.read_text()
@@ -44,6 +47,9 @@ def main():
         return
     if args.enable:
         enable(args, text)
+        return
+    if args.connect:
+        connect(args, text)
         return
     pins = list(SI_PIN.finditer(text))
     if args.reclock:
@@ -125,7 +131,7 @@ def move(args, text):
 
 def instance_pin(text, name, pin_name):
     """The match of one pin of an instance, found by the instance's name."""
-    pattern = {"SE": SE_PIN, "QN": QN_PIN}[pin_name]
+    pattern = re.compile(rf"\.{re.escape(pin_name)}\((\\\S+ |[^()\s]+)\)")
     bare = name.lstrip("\\")
     declared = re.search(rf"\s\\?{re.escape(bare)}\s*\(", text)
     if declared is None:
@@ -150,6 +156,21 @@ def enable(args, text):
         sys.exit(f"scan_fault: the SE pin of {flop} is already on {source.strip()}")
     write(args, text[:pin.start()] + f".SE({source})" + text[pin.end():])
     print(f"scan_fault: {flop}: SE {pin.group(1).strip()} -> {source.strip()}")
+
+
+def connect(args, text):
+    """Moves one pin of an instance onto another net or a constant."""
+    instance, pin_name, source = args.connect
+    pin = instance_pin(text, instance, pin_name)
+    other = re.fullmatch(r"(\w+):(.+)", source)
+    if other:
+        if other.group(2).lstrip("\\") == instance.lstrip("\\"):
+            sys.exit(f"scan_fault: {instance} cannot take its own {other.group(1)}")
+        source = instance_pin(text, other.group(2), other.group(1)).group(1)
+    if source.strip() == pin.group(1).strip():
+        sys.exit(f"scan_fault: {instance}.{pin_name} is already on {source.strip()}")
+    write(args, text[:pin.start()] + f".{pin_name}({source})" + text[pin.end():])
+    print(f"scan_fault: {instance}: {pin_name} {pin.group(1).strip()} -> {source.strip()}")
 
 
 def write(args, text):

@@ -6,15 +6,21 @@
 """Usage: scripts/scan_flop_table.py --top MODULE --netlist FILE... --library FILE...
        [--chain-clock RANGE=PORT]... [--chain-through RANGE=INSTANCE]...
        [--max-flops N] [--balanced RANGE,RANGE]... [--spare PREFIX]
-       --header FILE --table FILE [--report FILE]
+       [--enable-netlist FILE] --header FILE --table FILE [--report FILE]
 
-Writes the chain header of scan_chains.py and a testbench include. The
-include lists every chain flop with its chain, its place counted from
-scan_out and the parity between its QN pin and scan_out. Its task
-read_flop_pins reads the D, QN and CLK pins of every chain flop under the
-instance dut, and fill_macros fills the array mem of every macro with the
-bench's macro_word(). Flops whose names begin with PREFIX may stay off the
-chains, but only with SE tied low and QN open."""
+Writes the chain header of scan_chains.py and two testbench includes. The
+flop table lists every chain flop with its chain, its place counted from
+scan_out, the parity between its QN pin and scan_out and the clock gate in
+front of it. Its task read_flop_pins reads the D, SI, QN and CLK pins of
+every chain flop under the instance dut, and read_gate_enables reads the
+functional enable of every clock gate at the cell that drives its ENA net,
+so a wrong connection at the gate itself does not change what the bench
+expects. With --enable-netlist those cells are found in that netlist, an
+earlier release of the same top say, so that a wrong connection made in
+the netlist under test is found as well. The macro include, scan_macros.svh
+beside the table, fills the array mem of every macro with the bench's
+macro_word(). Flops whose names begin with PREFIX may stay off the chains,
+but only with SE tied low and QN open."""
 
 import argparse
 import re
@@ -108,6 +114,88 @@ def hierarchical(path):
     return ".".join(part + " " if part.startswith("\\") else part for part in path)
 
 
+def plain(path):
+    return ".".join(part.lstrip("\\") for part in path)
+
+
+def module_views(design, top, path):
+    """The views of the modules along an instance path, the top first."""
+    views = [design.view(top)]
+    for instance in path[:-1]:
+        views.append(design.view(views[-1].instances[instance][0]))
+    return views
+
+
+def clock_gate(design, top, path):
+    """The clock gate whose GCLK reaches the CLK pin of a flop, across
+    module ports, or None for a flop on the ungated clock."""
+    views = module_views(design, top, path)
+    depth = len(path) - 1
+    net = views[depth].pin(path[depth], "CLK")
+    while net is not None:
+        view = views[depth]
+        net, instance, pin, _ = view.back(net, through_gates=False)
+        if instance is not None:
+            if chains.CLOCK_GATE.match(view.instances[instance][1]) and pin == "GCLK":
+                return path[:depth] + (instance,)
+            return None
+        if depth == 0 or net is None or not view.is_input(net):
+            return None
+        depth -= 1
+        net = views[depth].pin(path[depth], net)
+    return None
+
+
+def enable_source(design, reference, top, gate):
+    """The signal on a gate's ENA pin in the reference, named at the output
+    of the cell that drives the net, as a bench expression and a plain name.
+    That cell must stand in the design under test as well."""
+    try:
+        view = module_views(reference, top, gate)[-1]
+        net = view.pin(gate[-1], "ENA")
+    except KeyError:
+        raise chains.Failure(f"clock gate {plain(gate)} is not in the reference netlist")
+    if net is None:
+        raise chains.Failure(f"clock gate {plain(gate)} has ENA open")
+    net = view.resolve(net)
+    if net.startswith("'"):
+        return f"1'b{net[1:]}", f"constant {net[1:]}"
+    if net in view.driver:
+        instance, pin = view.driver[net]
+        source = gate[:-1] + (instance,)
+        cell = view.instances[instance][0]
+        try:
+            found = module_views(design, top, source)[-1].instances[instance][0]
+        except KeyError:
+            found = None
+        if found != cell:
+            raise chains.Failure(f"clock gate {plain(gate)} takes its enable from {plain(source)} ({cell}), "
+                                 f"which the netlist does not hold")
+    elif view.is_input(net):
+        source, pin = gate[:-1], net
+    else:
+        raise chains.Failure(f"clock gate {plain(gate)} has ENA on {net}, which nothing drives")
+    expression = "dut." + "".join(hierarchical((part,)) + "." for part in source) + pin
+    return expression, ".".join(filter(None, [plain(source), pin]))
+
+
+def gate_table(design, top, flops):
+    """Each chain flop's gate as an index into the gate list, or -1."""
+    gates = []
+    number = {}
+    flop_gates = []
+    for path in flops:
+        gate = clock_gate(design, top, path)
+        if gate is None:
+            flop_gates.append(-1)
+            continue
+        if gate not in number:
+            number[gate] = len(gates)
+            gates.append(gate)
+        flop_gates.append(number[gate])
+    return gates, flop_gates
+
+
 def rows(name, kind, values):
     lines = [f"localparam {kind} {name} [SCAN_FLOPS] = '{{"]
     for start in range(0, len(values), ROW_WIDTH):
@@ -117,9 +205,13 @@ def rows(name, kind, values):
     return lines
 
 
-def write_table(path, top, traced, clocks, macros):
+def write_table(path, design, reference, top, traced, clocks):
     flops = [(number, place, cell) for number, cells in enumerate(traced)
              for place, cell in enumerate(cells)]
+    gates, flop_gates = gate_table(design, top, [cell[0] for _, _, cell in flops])
+    if not gates:
+        raise chains.Failure(f"{top} has no clock gate in front of a chain flop")
+    sources = [enable_source(design, reference, top, gate) for gate in gates]
     lines = ["// Generated by scripts/scan_flop_table.py",
              f"// Top {top}, {len(flops)} chain flops",
              "",
@@ -130,22 +222,43 @@ def write_table(path, top, traced, clocks, macros):
     lines += rows("FLOP_CHAIN", "int", [str(number) for number, _, _ in flops])
     lines += rows("FLOP_PLACE", "int", [str(place) for _, place, _ in flops])
     lines += rows("FLOP_PARITY", "bit", [f"1'b{cell[1]}" for _, _, cell in flops])
-    lines += rows("FLOP_NAME", "string",
-                  ['"' + ".".join(part.lstrip("\\") for part in cell[0]) + '"' for _, _, cell in flops])
+    lines += rows("FLOP_NAME", "string", [f'"{plain(cell[0])}"' for _, _, cell in flops])
+    lines += rows("FLOP_GATE", "int", [str(gate) for gate in flop_gates])
     lines += ["",
+              f"localparam int SCAN_GATES = {len(gates)};",
+              "localparam string GATE_NAME [SCAN_GATES] = '{",
+              ",\n".join(f'    "{plain(gate)}"' for gate in gates),
+              "};",
+              "localparam string GATE_ENABLE [SCAN_GATES] = '{",
+              ",\n".join(f'    "{name}"' for _, name in sources),
+              "};",
+              "",
               "task automatic read_flop_pins(output logic [SCAN_FLOPS-1:0] d,",
+              "                              output logic [SCAN_FLOPS-1:0] si,",
               "                              output logic [SCAN_FLOPS-1:0] qn,",
               "                              output logic [SCAN_FLOPS-1:0] clock);"]
     for index, (_, _, cell) in enumerate(flops):
         name = "dut." + hierarchical(cell[0])
-        lines.append(f"    d[{index}] = {name}.D; qn[{index}] = {name}.QN; clock[{index}] = {name}.CLK;")
+        lines.append(f"    d[{index}] = {name}.D; si[{index}] = {name}.SI; qn[{index}] = {name}.QN; "
+                     f"clock[{index}] = {name}.CLK;")
     lines += ["endtask", "",
-              "task automatic fill_macros();"]
+              "task automatic read_gate_enables(output logic [SCAN_GATES-1:0] enable);"]
+    lines += [f"    enable[{index}] = {expression};" for index, (expression, _) in enumerate(sources)]
+    lines += ["endtask", ""]
+    path.parent.mkdir(parents=True, exist_ok=True)
+    path.write_text("\n".join(lines))
+    return len(gates)
+
+
+def write_macros(path, top, macros):
+    lines = ["// Generated by scripts/scan_flop_table.py",
+             f"// Macros of {top}",
+             "",
+             "task automatic fill_macros();"]
     for macro in macros:
         name = "dut." + hierarchical(macro) + ".mem"
         lines.append(f"    for (int word = 0; word < $size({name}); word++) {name}[word] = macro_word();")
     lines += ["endtask", ""]
-    path.parent.mkdir(parents=True, exist_ok=True)
     path.write_text("\n".join(lines))
 
 
@@ -159,6 +272,7 @@ def main():
     parser.add_argument("--max-flops", type=int)
     parser.add_argument("--balanced", action="append", default=[])
     parser.add_argument("--spare")
+    parser.add_argument("--enable-netlist", type=Path)
     parser.add_argument("--header", type=Path, required=True)
     parser.add_argument("--table", type=Path, required=True)
     parser.add_argument("--report", type=Path)
@@ -203,7 +317,16 @@ def main():
         return 1
     chains.write_header(args.header, args.top, args.netlist, traced)
     clocks = [sorted(port for port, _ in chain.clocks)[0] for chain in traced]
-    write_table(args.table, args.top, cells, clocks, macro_paths(design, args.top))
+    try:
+        reference = design
+        if args.enable_netlist:
+            reference = chains.Design({**modules, **chains.parse_modules(args.enable_netlist)}, library)
+        gates = write_table(args.table, design, reference, args.top, cells, clocks)
+    except (chains.Failure, OSError) as failure:
+        print(f"scan chains: FAIL cannot find the clock gates: {failure}")
+        return 1
+    write_macros(args.table.parent / "scan_macros.svh", args.top, macro_paths(design, args.top))
+    print(f"{gates} clock gates in front of chain flops")
     return 0
 
 

@@ -10,8 +10,9 @@ module reset_shift_tb;
     import cmp_model_pkg::*;
     import cmp_bench_pkg::*;
 
-    // Chain count and lengths, traced from the same netlist
+    // Chain and flop tables, traced from the same netlist
     `include "scan_chains.svh"
+    `include "scan_flops.svh"
 
     // ------------------------------------------------------------------------
     // Settings
@@ -49,6 +50,8 @@ module reset_shift_tb;
 
     int        seed            = 1;
     bit        core_reset_only = 0;
+    string     released_names  = "";
+    string     not_reset_names = "";
     cmp_random rng;
 
     // ------------------------------------------------------------------------
@@ -434,9 +437,15 @@ module reset_shift_tb;
     // ------------------------------------------------------------------------
     // Scan shift of random data
     // ------------------------------------------------------------------------
-    task automatic shift_random();
-        for (int shift = 0; shift < SCAN_LONGEST + 16; shift++) begin
-            scan_in = SCAN_CHAINS'(rng.next());
+    localparam int SHIFTS = SCAN_LONGEST + 16;
+
+    // Place p of a chain of length L holds the bit shifted in at SHIFTS - L + p.
+    logic [SHIFTS-1:0] load_bits [SCAN_CHAINS];
+
+    task automatic shift_load();
+        for (int shift = 0; shift < SHIFTS; shift++) begin
+            for (int chain = 0; chain < SCAN_CHAINS; chain++)
+                scan_in[chain] = load_bits[chain][shift];
             #(SHIFT_NS / 2);
             clk  = 1'b1;
             hclk = 1'b1;
@@ -444,6 +453,123 @@ module reset_shift_tb;
             clk  = 1'b0;
             hclk = 1'b0;
         end
+    endtask
+
+    task automatic random_load();
+        for (int shift = 0; shift < SHIFTS; shift++) begin
+            logic [SCAN_CHAINS-1:0] column;
+            column = SCAN_CHAINS'(rng.next());
+            for (int chain = 0; chain < SCAN_CHAINS; chain++)
+                load_bits[chain][shift] = column[chain];
+        end
+    endtask
+
+    // ------------------------------------------------------------------------
+    // AHB reset state in the load
+    // ------------------------------------------------------------------------
+    // A random load leaves the AHB reset synchronizer asserted in about three
+    // loads of four, and the AHB domain then clears itself without hresetn.
+    // The load therefore gives the flops named by +released the state that
+    // the release of hresetn leaves in them, and those named by +not_reset
+    // the opposite of every bit that hresetn gives them. Both states are
+    // read from the netlist after a few hclk edges, so no cell polarity is
+    // assumed. Names are prefixes, comma-separated.
+    bit   released   [SCAN_FLOPS];
+    bit   not_reset  [SCAN_FLOPS];
+    logic wanted_qn  [SCAN_FLOPS];
+    int   held_count = 0;
+
+    function automatic bit named(string name, string prefixes);
+        int start;
+        start = 0;
+        for (int position = 0; position <= prefixes.len(); position++) begin
+            if (position == prefixes.len() || prefixes[position] == ",") begin
+                string prefix;
+                prefix = prefixes.substr(start, position - 1);
+                if (prefix.len() > 0 && name.len() >= prefix.len() && name.substr(0, prefix.len() - 1) == prefix)
+                    return 1;
+                start = position + 1;
+            end
+        end
+        return 0;
+    endfunction
+
+    task automatic hclk_edges(int edges);
+        repeat (edges) begin
+            #(SHIFT_NS / 2);
+            hclk = 1'b1;
+            #(SHIFT_NS / 2);
+            hclk = 1'b0;
+        end
+    endtask
+
+    task automatic learn_ahb_states();
+        logic [SCAN_FLOPS-1:0] d;
+        logic [SCAN_FLOPS-1:0] si;
+        logic [SCAN_FLOPS-1:0] qn;
+        logic [SCAN_FLOPS-1:0] clock;
+
+        for (int flop = 0; flop < SCAN_FLOPS; flop++) begin
+            released[flop]  = named(FLOP_NAME[flop], released_names);
+            not_reset[flop] = named(FLOP_NAME[flop], not_reset_names);
+            held_count += released[flop] | not_reset[flop];
+        end
+        if (held_count == 0)
+            return;
+
+        random_load();
+        shift_load();
+        #(SHIFT_NS / 2);
+        scan_en = 1'b0;
+        hresetn = 1'b0;
+        hclk_edges(AHB_RESET_CYCLES);
+        read_flop_pins(d, si, qn, clock);
+        for (int flop = 0; flop < SCAN_FLOPS; flop++) begin
+            if (not_reset[flop])
+                wanted_qn[flop] = ~qn[flop];
+        end
+        hresetn = 1'b1;
+        hclk_edges(AHB_RESET_CYCLES);
+        read_flop_pins(d, si, qn, clock);
+        for (int flop = 0; flop < SCAN_FLOPS; flop++) begin
+            if (released[flop])
+                wanted_qn[flop] = qn[flop];
+            if ((released[flop] || not_reset[flop]) && $isunknown(wanted_qn[flop]))
+                fail($sformatf("%s has no known state to load after %0d hclk edges", FLOP_NAME[flop],
+                               AHB_RESET_CYCLES));
+        end
+        #(SHIFT_NS / 2);
+        scan_en = 1'b1;
+        #(SHIFT_NS / 2);
+    endtask
+
+    task automatic shift_random();
+        logic [SCAN_FLOPS-1:0] d;
+        logic [SCAN_FLOPS-1:0] si;
+        logic [SCAN_FLOPS-1:0] qn;
+        logic [SCAN_FLOPS-1:0] clock;
+        int                    wrong;
+
+        random_load();
+        for (int flop = 0; flop < SCAN_FLOPS; flop++) begin
+            int chain;
+            chain = FLOP_CHAIN[flop];
+            if (released[flop] || not_reset[flop])
+                load_bits[chain][SHIFTS - SCAN_LENGTH[chain] + FLOP_PLACE[flop]] =
+                    wanted_qn[flop] ^ SCAN_INVERTS[chain] ^ FLOP_PARITY[flop];
+        end
+        shift_load();
+
+        read_flop_pins(d, si, qn, clock);
+        wrong = 0;
+        for (int flop = 0; flop < SCAN_FLOPS; flop++) begin
+            if ((released[flop] || not_reset[flop]) && qn[flop] !== wanted_qn[flop]) begin
+                fail($sformatf("%s loaded QN %b, not %b", FLOP_NAME[flop], qn[flop], wanted_qn[flop]));
+                wrong++;
+            end
+        end
+        $display("reset shift: %0d flops given their state in the load (+released=%s +not_reset=%s), %0d wrong",
+                 held_count, released_names, not_reset_names, wrong);
     endtask
 
     // ------------------------------------------------------------------------
@@ -533,6 +659,8 @@ module reset_shift_tb;
         int waited;
 
         void'($value$plusargs("seed=%d", seed));
+        void'($value$plusargs("released=%s", released_names));
+        void'($value$plusargs("not_reset=%s", not_reset_names));
         core_reset_only = $test$plusargs("core_reset_only");
         rng = new(seed);
         if ($bits(scan_out) != SCAN_CHAINS)
@@ -541,6 +669,7 @@ module reset_shift_tb;
 
         // Shift, then scan_en low with both clocks stopped
         #(SHIFT_NS);
+        learn_ahb_states();
         shift_random();
         #(SHIFT_NS / 2);
         scan_en = 1'b0;
@@ -563,7 +692,7 @@ module reset_shift_tb;
             ahb_reset();
         join
         $display("reset shift: %s after %0d shifts, rst_n low for %0d clk edges, hresetn %s",
-                 core_reset_only ? "core reset alone" : "both resets", SCAN_LONGEST + 16, CORE_RESET_CYCLES,
+                 core_reset_only ? "core reset alone" : "both resets", SHIFTS, CORE_RESET_CYCLES,
                  core_reset_only ? "never asserted" : $sformatf("low for %0d hclk edges", AHB_RESET_CYCLES));
         for (int lane = 0; lane < LANES; lane++)
             $display("reset shift: in%0d_ready high %0d edges after the release", lane,
