@@ -259,10 +259,10 @@ H2    The plan's test stalls through the limit but does  medium    The ``saturat
       not hold a saturated counter across the AHB reset            during a read of a saturated counter and a      faulty designs of
       or clear it with the core reset.                             core reset of the minimum 32 cycles, and reads  ``bench-1.4-demo``;
                                                                    before and after each.                          ``formal-1.4``
-H3    The two test gaps of 1.3 (wrong clock-gate         medium    Faulty netlist copies for both, and a reset     The capture and
-      enable, lane scan_en held high) and the                      demonstration whose load sets up the failing    reset-after-shift demos
-      seed-dependent reset demonstration are not in                case.                                           of ``r14-checks``
-      the plan.
+H3    The two test gaps of 1.3 (wrong clock-gate         medium    The capture test predicts each gated flop from  The gate and lane demos of
+      enable, lane scan_en held high) and the                      its gate's enable driver, with faulty copies    ``check-capture`` and the
+      seed-dependent reset demonstration are not in                for both gaps, and the reset load releases the  ``hresetn`` demo of
+      the plan.                                                    AHB reset synchronizer and inverts SCRATCH.     ``check-reset-shift``
 H4    The router may reroute clock or scan_en nets as    medium    The ECO report lists every rerouted net that    ECO report (two scan_en
       neighbours (two scan_en nets in the first run),              the plan did not, marking clock and scan_en     nets, no clock net);
       and ``clock_tree`` holds cells, not wires, so                nets, and the shift mode is signed off again.   sign-off slack in both
