@@ -67,6 +67,7 @@ R024   185f784  1.1 top     release run   +82.4 ps     0         +9.6 ps   0    
 R024   185f784  1.2 top     release run   +59.1 ps     0         +11.0 ps  0         0      SIGNOFF PASS --release, same DEF
 R024   185f784  1.3 top     release run   +66.3 ps     0         +11.4 ps  0         0      SIGNOFF PASS --release, 3 own misses
 R025   f649864  1.4 top     metal ECO     +65.1 ps     0         +11.4 ps  0         0      SIGNOFF PASS, recorded, 46 spares
+R027   c0fc8b2  1.4 top     checks        n/a          n/a       n/a       n/a       n/a    scan gaps closed, model misses
 =====  =======  ==========  ============  ===========  ========  ========  ========  =====  ==============================
 
 2. RTL Freeze
