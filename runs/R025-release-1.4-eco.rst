@@ -19,6 +19,10 @@ the 1.4 top was signed off whole with ``--record`` (rows committed as
 ``d2db995``). The 1.3 top that it starts from was rebuilt in
 the same tree byte for byte (DEF ``9932c3b5``).
 
+An earlier start of the stage, by a make target that first rebuilt the
+1.3 top's stages, was stopped within a second of the stage's start, before
+the plan was written, and wrote no database.
+
 The stage takes 11 s. It rewires 46 spares and moves 16 pins, removes the
 wires of the 123 nets whose pins changed, and routes them again globally
 and in detail with the 1.3 settings. Its final DEF is ``3773f7cc`` and its
