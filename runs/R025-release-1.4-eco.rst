@@ -19,9 +19,10 @@ the 1.4 top was signed off whole with ``--record`` (rows committed as
 ``d2db995``). The 1.3 top that it starts from was rebuilt in
 the same tree byte for byte (DEF ``9932c3b5``).
 
-An earlier start of the stage, by a make target that first rebuilt the
-1.3 top's stages, was stopped within a second of the stage's start, before
-the plan was written, and wrote no database.
+An earlier start of the stage, with a first draft of the tables, by a
+make target that first rebuilt the 1.3 top's stages, was stopped at the
+stage's start, before the plan was written. Whatever it wrote was replaced
+by the runs below, and its figures were not read.
 
 The stage takes 11 s. It rewires 46 spares and moves 16 pins, removes the
 wires of the 123 nets whose pins changed, and routes them again globally
