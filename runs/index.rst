@@ -67,6 +67,12 @@ R024   185f784  1.1 top     release run   +82.4 ps     0         +9.6 ps   0    
 R024   185f784  1.2 top     release run   +59.1 ps     0         +11.0 ps  0         0      SIGNOFF PASS --release, same DEF
 R024   185f784  1.3 top     release run   +66.3 ps     0         +11.4 ps  0         0      SIGNOFF PASS --release, 3 own misses
 R025   f649864  1.4 top     metal ECO     +65.1 ps     0         +11.4 ps  0         0      SIGNOFF PASS, recorded, 46 spares
+R026   d2db995  cmp_lane    release run   +48.8 ps     0         +10.7 ps  0         0      SIGNOFF PASS --release, same DEF
+R026   d2db995  kotare_cmp  release run   +82.9 ps     0         +9.6 ps   0         0      SIGNOFF PASS --release, same DEF
+R026   d2db995  1.1 top     release run   +82.4 ps     0         +9.6 ps   0         0      SIGNOFF PASS --release, same DEF
+R026   d2db995  1.2 top     release run   +59.1 ps     0         +11.0 ps  0         0      SIGNOFF PASS --release, same DEF
+R026   d2db995  1.3 top     release run   +66.3 ps     0         +11.4 ps  0         0      SIGNOFF PASS --release, same DEF
+R026   d2db995  1.4 top     release run   +65.1 ps     0         +11.4 ps  0         0      SIGNOFF PASS --release, 1 own miss
 R027   c0fc8b2  1.4 top     checks        n/a          n/a       n/a       n/a       n/a    scan gaps closed, model misses
 =====  =======  ==========  ============  ===========  ========  ========  ========  =====  ==============================
 
