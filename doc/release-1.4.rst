@@ -37,7 +37,9 @@ the six sign-off runs are these, as printed.
 The target ended with ``signoff: failed: signoff-checks check-eco eco-checks r12-checks r13-checks r14-checks``, as it must while the project's own
 misses stand (section 4), and the design is not signed off on those items.
 The 1.4 top's final DEF is ``3773f7cc...`` and its GDS ``2ee539d7...``, as
-the first build of R025 gave.
+the first build of R025 gave. Later commits change the capture and
+reset-after-shift benches, which R027 ran on the same layout, the core
+count of CI's 1.4 function run, and documents.
 
 2. Changes from 1.3
 ===================
