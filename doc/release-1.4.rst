@@ -144,6 +144,9 @@ are new or changed.
 - Clusters 02, 03, 08 and 09 around the register block have no AO32 or
   NOR2 gate left. A later change there has the spare flops, the gates of
   clusters 04 and 06, and the lane channels.
+- One CI run of the 1.4 function stopped in the sign-off command's mutant
+  step with "Text file busy" as a bench script started. A second run
+  passed, and CI now gives that run four cores.
 
 6. Hand-off
 ===========
