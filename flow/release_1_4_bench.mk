@@ -120,7 +120,10 @@ bench-1.4-netlist-demo: $(SIM_CELLS) $(R14_SRC)/applied
 
 # The proof reads the 1.4 copy of the register block. Each faulty copy of
 # that block, and the 1.3 block, must fail it on one of the named
-# assertions (separated by commas).
+# assertions (separated by commas). The copy stall_stops_short breaks two
+# of them: at 0xFFFFFFFE it holds while stalled ('counted'), and at
+# 0xFFFFFFFF it adds one and wraps ('held_at_limit'). Which of the two the
+# engine reports first differs from run to run, so either is accepted.
 R14_FORMAL_DIR   := $(FORMAL_DIR)/release-1.4
 R14_FORMAL_PROOF := stall_saturation
 R14_FORMAL_BLOCK := $(R14_SRC)/rtl/cmp_reg_block.sv
@@ -135,7 +138,7 @@ formal-1.4: $(R14_SRC)/applied
 	else echo "FAIL  $(R14_FORMAL_PROOF)"; tail -n 8 $(R14_FORMAL_DIR)/$(R14_FORMAL_PROOF).log; exit 1; fi
 
 R14_FORMAL_DEMO  := $(R14_FORMAL_DIR)/demo
-R14_FORMAL_CASES := release-1.3:held_at_limit stall_count_wraps:held_at_limit stall_stops_short:counted \
+R14_FORMAL_CASES := release-1.3:held_at_limit stall_count_wraps:held_at_limit stall_stops_short:counted,held_at_limit \
                     stall_lane2_wraps:g_lane.2..held_at_limit stall_limit_kept:cleared \
                     stall_cleared_by_ahb_reset:held,counted
 
