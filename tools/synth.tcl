@@ -79,7 +79,12 @@ if {$level eq "kotare_cmp"} {
     read_rtl -top $level {*}$sources
 }
 
-read_sdc -read_dir /opt/signoff constraints/$level.func.sdc
+# A later release of a level may name its own constraints in SYNTH_SDC.
+set sdc constraints/$level.func.sdc
+if {[info exists env(SYNTH_SDC)] && $env(SYNTH_SDC) ne ""} {
+    set sdc $env(SYNTH_SDC)
+}
+read_sdc -read_dir /opt/signoff $sdc
 
 # Port budgets count from the registers' mean clock arrival, so the depth of
 # the tree is not charged to port paths here. A zero latency does that and
