@@ -5,7 +5,7 @@
 
 source flow/common.tcl
 
-set final_dir build/$design/final
+set final_dir $level_dir/final
 set view      $::env(VIEW)
 
 # ----------------------------------------------------------------------------

@@ -18,7 +18,7 @@ PICTURES   := build/pictures
 # Each group lists what the stages source. Every stage also reads the stage
 # before it, whose stamp it hashes in turn.
 PLACE_SETTINGS := flow/common.tcl flow/config/floorplan.tcl flow/config/power.tcl \
-                  flow/config/place.tcl flow/config/scan.tcl $(TECH_FILES) \
+                  flow/config/place.tcl flow/config/scan.tcl flow/port_budgets.tcl $(TECH_FILES) \
                   $(TECH_DIR)/rc_cmp_lane.tcl $(TECH_DIR)/rc_kotare_cmp.tcl
 LANE_SETTINGS  := $(PLACE_SETTINGS) flow/stages.tcl flow/config/cmp_lane.tcl \
                   flow/config/cts.tcl flow/config/route.tcl
@@ -46,13 +46,15 @@ NETLIST_kotare_cmp = $(TOP_NETLIST)
 # script with its level's netlist and constraints, and keeps its log in
 # FOLDER/logs with the time and peak memory. A later release of a level
 # builds in build/LEVEL-RELEASE with the level's name, settings and
-# constraints (DESIGN_OF_LEVEL-RELEASE names the level).
+# constraints (DESIGN_OF_LEVEL-RELEASE names the level, and SDC_OF_LEVEL-RELEASE
+# its own constraints where it has them).
 design_of = $(or $(DESIGN_OF_$(1)),$(1))
+sdc_of    = $(or $(SDC_OF_$(1)),constraints/$(call design_of,$(1)).func.sdc)
 
 define layout_stage
 	@mkdir -p $(3)/logs
 	@echo "layout: $(1) $(4)"
-	@DESIGN=$(call design_of,$(1)) LEVEL_DIR=build/$(1) SDC=constraints/$(call design_of,$(1)).func.sdc \
+	@DESIGN=$(call design_of,$(1)) LEVEL_DIR=build/$(1) SDC=$(call sdc_of,$(1)) \
 	    NETLIST=$(NETLIST_$(1)) $(5) \
 	    /usr/bin/time -f '$(4): %e s, %M KB' -a -o $(3)/logs/usage.txt \
 	    $(PNR) $(2) > $(3)/logs/$(4).log 2>&1 || { tail -n 30 $(3)/logs/$(4).log; exit 1; }

@@ -85,12 +85,23 @@ proc ::port_budgets::update {} {
     }
 }
 
+# Early is the least over the loaded corners, so at SS a -min budget takes
+# the FF arrival, about 180 ps early at the 2.0 top, and hold repair then
+# delays port paths that sign-off, one corner a session, finds met by far.
+# A release that sets port_min_at_reference keeps its -min budgets at their
+# reference pin, where the timer takes that pin's early arrival at each
+# corner, as sign-off does.
+proc ::port_budgets::min_at_reference {arguments} {
+    return [expr {[info exists ::port_min_at_reference] && $::port_min_at_reference
+                  && [lsearch -exact $arguments -min] >= 0}]
+}
+
 # Records one set_input_delay or set_output_delay call that names a
 # reference pin, and sets it at once from the arrivals known so far.
 proc ::port_budgets::record {command arguments} {
     variable budgets
     set index [lsearch -exact $arguments -reference_pin]
-    if {$index < 0} {
+    if {$index < 0 || [min_at_reference $arguments]} {
         return [uplevel #0 [list ::port_budgets::$command {*}$arguments]]
     }
     set arguments [lreplace $arguments $index $index+1]

@@ -9,3 +9,11 @@ source flow/config/place.tcl
 source flow/config/scan.tcl
 source flow/config/cts.tcl
 source flow/config/route.tcl
+
+# ----------------------------------------------------------------------------
+# Release settings
+# ----------------------------------------------------------------------------
+
+if {[file exists $release_settings]} {
+    source $release_settings
+}

@@ -1,0 +1,39 @@
+# ============================================================================
+# release-2.0.tcl
+# Release 2.0 settings: the 1.2 GHz grade, both levels laid out again
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Both levels
+# ----------------------------------------------------------------------------
+
+# Hold budgets of the ports at their reference pin, corner by corner
+# (flow/port_budgets.tcl). With the FF arrival taken at SS too, hold repair
+# put 365 ps of delay cells on the lane's scan inputs, which the top then
+# reads as setup into the lane, and 120 ps on page_ready at the top, where
+# the paths have no room for it at 833.3 ps (R028).
+set port_min_at_reference 1
+
+# ----------------------------------------------------------------------------
+# Top: the 1.3 plan of spares, shift repair and port hold, on the 2.0 lane
+# ----------------------------------------------------------------------------
+
+if {$design eq "kotare_cmp"} {
+    source flow/config/release-1.3.tcl
+    set shift_sdc_file constraints/kotare_cmp-2.0.shift.sdc
+
+    # No delay cell at page_ready: at 833.3 ps the cell of 1.3 costs the
+    # port's paths 94 ps of setup (42.3 ps before it, -51.6 ps after), and
+    # their hold is +30.8 ps at FF before any repair (R028).
+    set port_hold_ports {}
+
+    # The routed 2.0 lane's views; the placed lane's, which have no scan_en
+    # arcs, may stand in while the lane is not routed.
+    set lane_views build/cmp_lane-2.0/final
+    if {[info exists ::env(LANE_VIEW_DIR)] && $::env(LANE_VIEW_DIR) ne ""} {
+        set lane_views $::env(LANE_VIEW_DIR)
+    }
+    if {[file tail $lane_views] eq "place"} {
+        set lane_timing_view cmp_lane
+    }
+}
