@@ -1,0 +1,151 @@
+.. ============================================================================
+.. change-2.0.rst
+.. Release 2.0 timing closure plan
+.. ============================================================================
+
+===============================================
+Kotare-CMP Release 2.0 Timing Closure Plan
+===============================================
+
+1. Grade
+========
+
+Release 2.0 runs the core clock at 1.2 GHz (833.3 ps) with the function,
+register map, pins and outline of release 1.4. It is a drop-in for 1.4 that
+behaves the same at every port, cycle for cycle. Both levels are laid out
+again from the 1.4 sources: the lane once (``cmp_lane-2.0``), placed four
+times in a new top (``kotare_cmp-2.0``). The bench is the 1.4 bench,
+unchanged, with the runs of the 1.0 lane and the 1.4 top.
+
+The trial (R028) synthesized the 1.4 RTL at 833.3 ps and took both levels
+through the 1.3 flow. Every path class met timing at sign-off once two
+faults of the flow's hold budgets were mended, so this plan changes no RTL.
+The lane keeps every stage, and the locked bench's stage counts hold as they
+are.
+
+The following table gives the targets that the plan must meet.
+
+==========================  ====================================================
+Item                        Target
+==========================  ====================================================
+``clk``                     833.3 ps, 30 ps setup and 8 ps hold uncertainty, 5% OCV
+Setup, hold                 SS in func and shift, FF in both modes, each level
+Port budgets                in 400 ps, page 450 ps, AHB 2.0 and 1.8 ns, shift 4 ns
+Crossings, ``rst_n``        bounded by 833.3 ps in every mode
+Stage margins               60, 40 and 20 ps after placement, tree and global route
+Lane utilization            the plan's 54% band, channels at most 12 um
+SLVT                        at most 35% of instances at each level and over the block
+IR drop                     1.0% lane and 2.0% top, at 1.8 mW a register file and 2.4 mW a bank
+Outline, pins               517.992 x 104.22 um top, 87.264 x 95.04 um lane, 1.3 and 1.0 pins
+Scan, spares                24 chains of at most 999 flops, 26 clusters of 1.3's mix
+==========================  ====================================================
+
+2. Constraints
+==============
+
+Every clock, bound and budget that 1.0 gave as a share of the period keeps
+its share, and every budget that the specification gives in ns keeps its
+value. The following table gives the functional-mode values that change.
+
+==========================  ===============  ===============  =================
+Constraint                  1.0 to 1.4       2.0              Rule
+==========================  ===============  ===============  =================
+``clk`` period              1000 ps          833.3 ps         the grade
+Crossings and ``rst_n``     1000 ps          833.3 ps         one period
+Top scan ports, ``rst_n``   400 ps           334 ps           40% of the period
+Lane stream inputs          550 ps           458 ps           scaled
+Lane link, control, status  600 ps           500 ps           scaled
+Lane scan ports             400 ps           334 ps           40% of the period
+==========================  ===============  ===============  =================
+
+The stream, page and AHB budgets at the top, every shift-mode budget and
+the lane's shift constraints are those of 1.3. The lane's budgets are
+scaled with the period so that the top keeps 1.0's share of each port path.
+
+3. Path Classes
+===============
+
+The following table gives each class that came within 150 ps in the trial,
+its worst slack after global routing (R028, run D), and the means that
+closes it. Every class closes in the flow's own repair, which swaps
+thresholds, resizes and buffers. No class needs useful skew, a tree change
+or an RTL change.
+
+=====  ===================================  =========  ======  ============================
+Level  Class                                Routed     Stages  Means
+=====  ===================================  =========  ======  ============================
+Lane   Stream inputs into the input stage   +51.9 ps   5       repair at the ports
+Lane   Coder engine into the Rice field     +51.9 ps   23      Vt and sizing
+Lane   Bit pointer into the counters        +55.0 ps   22      Vt and sizing
+Lane   Word buffer into the staging memory  +72.9 ps   15      Vt, placement at the macro
+Top    Link buffers into the bank inputs    +27.6 ps   27      Vt and sizing
+Top    ``rst_n`` into its synchronizer      +29.6 ps   2       the 40% budget of section 2
+Top    Page reader into ``page_data``       +44.4 ps   19      Vt and sizing
+Top    ``page_ready`` into the page reader  +57.5 ps   7       hold budgets of section 4
+=====  ===================================  =========  ======  ============================
+
+The scan ports into the lanes missed by 57.0 ps in the trial's second run,
+behind the lanes' scan-input delay cells, and have more than +150 ps once
+section 4 holds.
+
+The four classes that section 15 of the Kotare-CMP Architecture names as
+known risks at 833 ps stand as follows in the trial. The register file read
+into the delta subtract, the lanes' links across an inner partition and the
+stream inputs into the lanes have more than +80 ps. The bit pointer update
+has +55.0 ps in one cycle. ``page_ready`` has +57.5 ps once no hold delay
+stands on its path.
+
+4. Hold Plan
+============
+
+The layout sessions hold SS and FF together. The flow set a ``-min`` port
+budget from the registers' earliest mean arrival over both corners, which
+at SS is the FF arrival, about 180 ps too early at the top. Hold repair then
+delayed port paths at SS that sign-off, which times each corner alone,
+finds met. At 833.3 ps that cost the lane's scan inputs 365 ps of delay
+cells and ``page_ready`` 120 ps.
+
+In 2.0 a ``-min`` budget stays at its reference pin (the setting
+``port_min_at_reference``), and the timer takes that pin's early arrival at
+each corner, as sign-off does. The ``-max`` budgets keep 1.3's numeric form.
+The 1.3 delay cell at ``page_ready`` is left out, because its hold is
++30.8 ps at FF before repair and the cell would cost 94 ps of setup.
+
+Hold repair keeps 5 ps at FF beyond the 8 ps uncertainty, as in 1.3, and
+the shift-mode hold repair of 1.3 runs after the tree at the top. Hold at
+FF is expected between +8 and +12 ps at both levels.
+
+5. Thresholds, Power and IR Drop
+================================
+
+The trial's final layouts hold 4.2% SLVT in the lane and 7.9% at the top,
+about 5% over the block, far below the 35% cap. RVT stays the first choice
+for flops and clock buffers.
+
+Dynamic power scales with the clock at a fixed activity a cycle, so the
+workload's power at TT is expected at about 1.2 times 1.4's. Leakage grows
+with the SLVT share, from 0.52 to about 0.6 mW a lane. The following table
+gives the estimates against the 1.4 figures (R026).
+
+=====================  ============  ============  ============  ============
+Figure                 Lane 1.4      Lane 2.0      Top 1.4       Top 2.0
+=====================  ============  ============  ============  ============
+Power at TT            34.7 mW       about 42 mW   191.5 mW      about 230 mW
+Leakage                0.52 mW       about 0.6 mW  1.05 mW       about 1.2 mW
+Static IR drop         0.37%         about 0.45%   0.91%         about 1.1%
+IR drop share          1.0%          1.0%          2.0%          2.0%
+=====================  ============  ============  ============  ============
+
+The grids are those of 1.0 to 1.3, and the drop follows the macros' power,
+which section 15 of the Kotare-CMP Architecture scales with the clock.
+
+6. Runs
+=======
+
+The lane is laid out first and signed off whole with ``--record``, then the
+top on the routed lane's views. The scripted ECO stage repairs any last
+failure on the routed database. ``make release`` then signs off 1.0 to 1.4
+as before and both 2.0 configurations, with the lock judged.
+
+A class that three different attempts cannot close stays listed in
+signoff/pending with its best figure and the stage that it would need.
