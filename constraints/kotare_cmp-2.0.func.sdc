@@ -64,8 +64,8 @@ set_input_delay  {*}$core -min 0   [get_ports page_ready]
 set_output_delay {*}$core -max 450 $page_outputs
 set_output_delay {*}$core -min 0   $page_outputs
 
-# Core reset
-set_input_delay  {*}$core -max 400 [get_ports rst_n]
+# Core reset, at 40% of the period as at 1.0 GHz
+set_input_delay  {*}$core -max 334 [get_ports rst_n]
 set_input_delay  {*}$core -min 0   [get_ports rst_n]
 
 # Scan chains and the enable: every chain but the AHB domain's chain 19, read from the

@@ -336,3 +336,91 @@ r20-classes-routed: $(R20_LANE_BUILD)/route/2_global.odb $(R20_TOP_BUILD)/route/
 	@head -n 12 $(R20_CLASSES)/lane_global.tsv; head -n 12 $(R20_CLASSES)/top_global.tsv
 
 .PHONY: r20-classes r20-classes-routed
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+# The lane's whole run goes to sign-off's own folder, where the top's check
+# of the levels reads its verdict.
+r20-lane-signoff-timing: $(R20_LANE_FINAL)/cmp_lane.def $(R20_LANE_GDS)
+	$(SIGNOFF) run signoff/$(R20_LANE).toml -j $(SIGNOFF_JOBS) --only slack,electrical,clocks,frozen \
+	    --out build/signoff-2.0-lane-timing
+
+r20-lane-signoff: $(R20_LANE_FINAL)/cmp_lane.def $(R20_LANE_GDS) $(R20_LANE_NETLIST)
+	$(SIGNOFF) run signoff/$(R20_LANE).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+r20-top-signoff-timing: $(R20_TOP_FINAL)/kotare_cmp.def $(R20_TOP_FINAL)/kotare_cmp.gds
+	$(SIGNOFF) run signoff/$(R20_TOP).toml -j $(SIGNOFF_JOBS) --only slack,electrical,clocks,frozen \
+	    --out build/signoff-2.0-top-timing
+
+r20-top-signoff: $(R20_TOP_FINAL)/kotare_cmp.def $(R20_TOP_FINAL)/kotare_cmp.gds $(R20_TOP_NETLIST)
+	$(SIGNOFF) run signoff/$(R20_TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+.PHONY: r20-lane-signoff-timing r20-lane-signoff r20-top-signoff-timing r20-top-signoff
+
+# ----------------------------------------------------------------------------
+# Hand-off
+# ----------------------------------------------------------------------------
+
+# Lane and top views of the grade, both modes' constraints resolved on each
+# level's final database, the spare table and the pin comparison.
+R20_HANDOFF := $(HANDOFF)/$(R20_TOP)
+
+# $(call r20_handoff_sdc,DESIGN,LEVEL_DIR,FUNC_SDC,SHIFT_SDC,PREFIX)
+define r20_handoff_sdc
+	@$(foreach mode,func shift,echo "handoff: $(5) $(mode) constraints"; \
+	    DESIGN=$(1) LEVEL_DIR=$(2) SDC=$(3) MODE=$(mode) MODE_SDC=$(if $(filter shift,$(mode)),$(4),$(3)) \
+	    HANDOFF_SDC=$(R20_HANDOFF)/$(5).$(mode).sdc \
+	    $(PNR) flow/handoff_sdc.tcl > $(R20_HANDOFF)/logs/$(5)_sdc_$(mode).log 2>&1 \
+	    || { tail -n 20 $(R20_HANDOFF)/logs/$(5)_sdc_$(mode).log; exit 1; };)
+endef
+
+handoff-$(R20_TOP): r20-final
+	@rm -rf $(R20_HANDOFF)
+	@mkdir -p $(R20_HANDOFF)/logs
+	cp $(addprefix $(R20_LANE_FINAL)/,cmp_lane.gds cmp_lane.v cmp_lane.spef) $(R20_LANE_VIEWS) \
+	    $(R20_LANE_SCAN_VIEWS) $(R20_HANDOFF)/
+	cp $(addprefix $(R20_TOP_FINAL)/,kotare_cmp.gds kotare_cmp.v kotare_cmp.spef) $(R20_TOP_VIEWS) $(R20_HANDOFF)/
+	$(call r20_handoff_sdc,cmp_lane,$(R20_LANE_BUILD),$(R20_LANE_SDC),$(R20_LANE_SHIFT),cmp_lane)
+	$(call r20_handoff_sdc,kotare_cmp,$(R20_TOP_BUILD),$(R20_TOP_SDC),$(R20_TOP_SHIFT),kotare_cmp)
+	@$(MAKE) --no-print-directory spare-table SPARE_DEF=$(R20_TOP_FINAL)/kotare_cmp.def \
+	    SPARE_TABLE=$(R20_HANDOFF)/kotare_cmp.spares.csv
+	@$(MAKE) --no-print-directory check-pins-2.0 > $(R20_HANDOFF)/kotare_cmp.pins.rpt 2>&1 \
+	    || { tail -n 20 $(R20_HANDOFF)/kotare_cmp.pins.rpt; exit 1; }
+	@tail -n 1 $(R20_HANDOFF)/kotare_cmp.pins.rpt
+	@ls $(R20_HANDOFF)
+
+handoff: handoff-$(R20_TOP)
+
+# ----------------------------------------------------------------------------
+# Pictures
+# ----------------------------------------------------------------------------
+
+$(PICTURES)/$(R20_LANE)_routed.png: $(R20_LANE_FINAL)/cmp_lane.def scripts/layout_picture.tcl
+	@mkdir -p $(@D)
+	DESIGN=cmp_lane PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=$(PICTURE_WIDTH_cmp_lane) \
+	    $(OPENROAD) scripts/layout_picture.tcl \
+	    > $(@D)/$(R20_LANE)_routed.log 2>&1 || { tail -n 20 $(@D)/$(R20_LANE)_routed.log; exit 1; }
+
+$(PICTURES)/$(R20_TOP)_routed.png: $(R20_TOP_FINAL)/kotare_cmp.def $(R20_LANE_FINAL)/cmp_lane.lef \
+        scripts/layout_picture.tcl
+	@mkdir -p $(@D)
+	DESIGN=kotare_cmp PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=$(PICTURE_WIDTH_kotare_cmp) \
+	    PICTURE_LANE_VIEWS=$(R20_LANE_FINAL) $(OPENROAD) scripts/layout_picture.tcl \
+	    > $(@D)/$(R20_TOP)_routed.log 2>&1 || { tail -n 20 $(@D)/$(R20_TOP)_routed.log; exit 1; }
+
+DOC_IMAGE_WIDTH_$(R20_LANE) = 500
+DOC_IMAGE_WIDTH_$(R20_TOP)  = 1200
+
+doc/images/$(R20_LANE)_routed.png: $(PICTURES)/$(R20_LANE)_routed.png
+	convert $< -resize $(DOC_IMAGE_WIDTH_$(R20_LANE))x $@
+
+doc/images/$(R20_TOP)_routed.png: $(PICTURES)/$(R20_TOP)_routed.png
+	convert $< -resize $(DOC_IMAGE_WIDTH_$(R20_TOP))x $@
+
+r20-doc-images: doc/images/$(R20_LANE)_routed.png doc/images/$(R20_TOP)_routed.png
+
+.PHONY: handoff-$(R20_TOP) r20-doc-images
+
+PHYSICAL_TARGETS += r20-final

@@ -7,6 +7,9 @@ source build/tech/tech.tcl
 source flow/config/floorplan.tcl
 
 set design $::env(DESIGN)
+if {[info exists ::env(PICTURE_LANE_VIEWS)] && $::env(PICTURE_LANE_VIEWS) ne ""} {
+    set lane_views $::env(PICTURE_LANE_VIEWS)
+}
 
 read_lef $tech(tech_lef)
 foreach vt {R L SL} {
