@@ -64,9 +64,11 @@ set_input_delay  {*}$core -min 0   [get_ports page_ready]
 set_output_delay {*}$core -max 450 $page_outputs
 set_output_delay {*}$core -min 0   $page_outputs
 
-# Core reset, at 40% of the period as at 1.0 GHz
-set_input_delay  {*}$core -max 334 [get_ports rst_n]
-set_input_delay  {*}$core -min 0   [get_ports rst_n]
+# Core reset, against the clock at the port. Its bound below ignores clock
+# latency, so a budget from the registers' mean arrival would charge the
+# tree's insertion delay to the outside delay.
+set_input_delay  -clock clk -max 400 [get_ports rst_n]
+set_input_delay  -clock clk -min 0   [get_ports rst_n]
 
 # Scan chains and the enable: every chain but the AHB domain's chain 19, read from the
 # ports, so that the constraints serve each release's chain count. In this

@@ -70,10 +70,11 @@ set_output_delay {*}$core -min 0    $core_outputs
 set_input_delay  {*}$core -max 4000 [get_ports scan_en]
 set_input_delay  {*}$core -min 0    [get_ports scan_en]
 
-# rst_n keeps its functional delay, because its bound below also counts the
-# delay outside the port.
-set_input_delay  {*}$core -max 400 [get_ports rst_n]
-set_input_delay  {*}$core -min 0   [get_ports rst_n]
+# rst_n keeps its functional delay, against the clock at the port. Its
+# bound below ignores clock latency, so a budget from the registers' mean
+# arrival would charge the tree's insertion delay to the outside delay.
+set_input_delay  -clock clk -max 400 [get_ports rst_n]
+set_input_delay  -clock clk -min 0   [get_ports rst_n]
 
 # ----------------------------------------------------------------------------
 # Port budgets on hclk

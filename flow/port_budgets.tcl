@@ -16,8 +16,9 @@
 # committed constraints that sign-off reads are unchanged.
 
 namespace eval ::port_budgets {
-    variable budgets [dict create]
-    variable means   [dict create]
+    variable budgets    [dict create]
+    variable means      [dict create]
+    variable references [dict create]
 }
 
 # Mean early and late arrival of the clock's rising edge at its registers,
@@ -62,7 +63,15 @@ proc ::port_budgets::mean_arrival {clock} {
 # or once an update.
 proc ::port_budgets::set_budget {budget} {
     variable means
+    variable references
     lassign $budget command clock side delay arguments
+    if {$side eq "-min" && [min_at_reference]} {
+        if {![dict exists $references $clock]} {
+            dict set references $clock [uplevel #0 [list at_mean_arrival $clock]]
+        }
+        uplevel #0 [list ::port_budgets::$command {*}[dict get $references $clock] $side $delay {*}$arguments]
+        return
+    }
     if {![dict exists $means $clock]} {
         dict set means $clock [mean_arrival $clock]
         puts [format "port_budgets: %s arrives at %.1f early, %.1f late" $clock {*}[dict get $means $clock]]
@@ -79,21 +88,23 @@ proc ::port_budgets::set_budget {budget} {
 proc ::port_budgets::update {} {
     variable budgets
     variable means
+    variable references
     set means [dict create]
+    set references [dict create]
     dict for {key budget} $budgets {
         set_budget $budget
     }
 }
 
 # Early is the least over the loaded corners, so at SS a -min budget takes
-# the FF arrival, about 180 ps early at the 2.0 top, and hold repair then
+# the FF arrival, about 130 ps early at the 2.0 top, and hold repair then
 # delays port paths that sign-off, one corner a session, finds met by far.
-# A release that sets port_min_at_reference keeps its -min budgets at their
+# A release that sets port_min_at_reference keeps its -min budgets at a
 # reference pin, where the timer takes that pin's early arrival at each
-# corner, as sign-off does.
-proc ::port_budgets::min_at_reference {arguments} {
-    return [expr {[info exists ::port_min_at_reference] && $::port_min_at_reference
-                  && [lsearch -exact $arguments -min] >= 0}]
+# corner, as sign-off does. The pin is chosen again at every update, once
+# parasitics are known.
+proc ::port_budgets::min_at_reference {} {
+    return [expr {[info exists ::port_min_at_reference] && $::port_min_at_reference}]
 }
 
 # Records one set_input_delay or set_output_delay call that names a
@@ -101,7 +112,7 @@ proc ::port_budgets::min_at_reference {arguments} {
 proc ::port_budgets::record {command arguments} {
     variable budgets
     set index [lsearch -exact $arguments -reference_pin]
-    if {$index < 0 || [min_at_reference $arguments]} {
+    if {$index < 0} {
         return [uplevel #0 [list ::port_budgets::$command {*}$arguments]]
     }
     set arguments [lreplace $arguments $index $index+1]

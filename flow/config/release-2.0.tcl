@@ -27,6 +27,11 @@ if {$design eq "kotare_cmp"} {
     # their hold is +30.8 ps at FF before any repair (R028).
     set port_hold_ports {}
 
+    # The link buffers' and page merger's paths into the banks lose about
+    # 10 ps from global routing to extraction (R029), so repair at global
+    # routing aims at 40 ps.
+    set route_setup_margin 40
+
     # The routed 2.0 lane's views; the placed lane's, which have no scan_en
     # arcs, may stand in while the lane is not routed.
     set lane_views build/cmp_lane-2.0/final
