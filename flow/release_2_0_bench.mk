@@ -1,0 +1,220 @@
+# ============================================================================
+# release_2_0_bench.mk
+# Release 2.0 equivalence, testbench runs and reset race
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Equivalence of both levels
+# ----------------------------------------------------------------------------
+
+# The final netlist of each level against the 2.0 RTL, and once a copy with
+# two output drivers swapped, which must show a difference.
+R20_EQ_LANE := build/eq/$(R20_LANE)
+R20_EQ_TOP  := build/eq/$(R20_TOP)
+
+# Layouts are not rebuilt from here, so a missing netlist stops the target.
+r20_eq_netlists = for netlist in $(R20_LANE_FINAL)/cmp_lane.v $(R20_TOP_FINAL)/kotare_cmp.v; do \
+                      [ -f $$netlist ] || { echo "$$netlist is missing; build its layout first"; exit 1; }; done
+
+$(R20_EQ_LANE)/files.txt: $(R20_SRC)/applied
+	@mkdir -p $(@D)
+	printf '%s\n' $(R20_LANE_FILES) > $@
+
+$(R20_EQ_TOP)/files.txt: $(R20_SRC)/applied
+	@mkdir -p $(@D)
+	printf '%s\n' $(R20_TOP_FILES) > $@
+
+eq-2.0: $(TECH) $(R20_EQ_LANE)/files.txt $(R20_EQ_TOP)/files.txt
+	@$(r20_eq_netlists)
+	$(EQ_LANE_RUN) $(R20_LANE_FINAL)/cmp_lane.v $(R20_LANE_SYNTH)/stages $(R20_EQ_LANE)/files.txt $(R20_EQ_LANE)/final
+	$(EQ_TOP_RUN) $(R20_TOP_FINAL)/kotare_cmp.v $(R20_TOP_SYNTH)/stages $(R20_EQ_TOP)/files.txt $(R20_EQ_TOP)/final
+	@echo "eq-2.0: the final lane and top netlists are equivalent to the 2.0 RTL"
+
+# The lane script ends with 1 on every failure, so the lane's own netlist
+# is proved first with the same inputs, and its copy must then fail. The
+# top script keeps the tool's status, and only 1 (a difference) counts.
+eq-2.0-demo: $(TECH) $(R20_EQ_LANE)/files.txt $(R20_EQ_TOP)/files.txt
+	@$(r20_eq_netlists)
+	@mkdir -p $(R20_EQ_LANE)/swapped $(R20_EQ_TOP)/swapped
+	$(EQ_LANE_RUN) $(R20_LANE_FINAL)/cmp_lane.v $(R20_LANE_SYNTH)/stages $(R20_EQ_LANE)/files.txt \
+	    $(R20_EQ_LANE)/swapped/reference
+	python3 scripts/swap_drivers.py $(R20_LANE_FINAL)/cmp_lane.v $(R20_EQ_LANE)/swapped/cmp_lane.v 'lane_data[0]' 'lane_data[1]'
+	@if $(EQ_LANE_RUN) $(R20_EQ_LANE)/swapped/cmp_lane.v $(R20_LANE_SYNTH)/stages $(R20_EQ_LANE)/files.txt \
+	        $(R20_EQ_LANE)/swapped/eq; then \
+	    echo "eq-2.0-demo: the lane netlist with swapped lane_data drivers passed"; exit 1; fi
+	python3 scripts/swap_drivers.py $(R20_TOP_FINAL)/kotare_cmp.v $(R20_EQ_TOP)/swapped/kotare_cmp.v 'hrdata[0]' 'hrdata[1]'
+	@status=0; $(EQ_TOP_RUN) $(R20_EQ_TOP)/swapped/kotare_cmp.v $(R20_TOP_SYNTH)/stages $(R20_EQ_TOP)/files.txt \
+	    $(R20_EQ_TOP)/swapped/eq || status=$$?; \
+	if [ $$status -ne 1 ]; then echo "eq-2.0-demo: the top ended with $$status, not with a difference"; exit 1; fi
+	@echo "eq-2.0-demo: both netlists with swapped output drivers differ from the 2.0 RTL, as they must"
+
+.PHONY: eq-2.0 eq-2.0-demo
+
+# ----------------------------------------------------------------------------
+# Testbench runs on the 2.0 RTL
+# ----------------------------------------------------------------------------
+
+# The runs of both design files, each once, at the 2.0 core period. The
+# saturation run places its counts by RTL name, so every run has BENCH_RTL.
+R20_BENCH_DIR    := $(CHECKS_DIR)/bench-2.0
+R20_PERIOD_NS    := 0.8333
+R20_BENCH_FILES  := $(addprefix $(R20_SRC)/,$(BENCH_FILES))
+R20_TOP_RUNS      = $(call bench_runs,$(R20_TOP_DESIGN))
+R20_LANE_RUNS     = $(call bench_runs,$(R20_LANE_DESIGN))
+R20_BENCH_RUNS    = $(R20_TOP_RUNS) $(filter-out $(R20_TOP_RUNS),$(R20_LANE_RUNS))
+
+# $(call r20_run_bench,DIR,FILES,RUNS,DEFINES) is one shell command that runs
+# the top testbench once for each run, as run_bench does, at R20_PERIOD_NS.
+# A run passes only when its last line says so and its summary names the
+# test and seed that it asks for.
+r20_run_bench = ( rm -rf $(1) && mkdir -p $(1) && cp -r tests $(1)/tests || exit 1; \
+    [ -n '$(strip $(3))' ] || { echo "no runs for $(1)"; exit 1; }; \
+    failed=0; for run in $(3); do \
+        log=$(1)/$${run//[+=]/}.log; \
+        plusargs=$$(echo $$run | tr ',' ' '); \
+        $(call sim_rtl,$(1),kotare_cmp_tb,$(4),$(SIM_CELLS), \
+            $(TOP_MACRO_MODELS) $(2),$$log,$$plusargs +period_ns=$(R20_PERIOD_NS)) || true; \
+        named="^run $$(echo $$run | sed 's/^+test=\([a-z_]*\),+seed=\([0-9]*\)$$/\1 seed \2/'):"; \
+        if [ "$$(grep -v '^\s*$$' $$log | tail -n 1)" != "BENCH PASS" ]; then \
+            echo "FAIL  $$run"; tail -n 5 $$log; failed=1; \
+        elif ! grep -q "$$named" $$log; then \
+            echo "FAIL  $$run passed without running the test that it names"; failed=1; \
+        else echo "pass  $$run"; fi; \
+    done; exit $$failed )
+
+# Latency without contention, at most 20 cycles at 1.2 GHz
+R20_LATENCY_DIR   := $(CHECKS_DIR)/latency-2.0
+R20_LATENCY_FILES := $(addprefix $(R20_SRC)/,$(LATENCY_FILES))
+R20_LATENCY_BOUND := 20
+
+# $(call r20_latency,DIR,BOUND) runs the latency bench on the 2.0 RTL.
+define r20_latency
+	@rm -rf $(1)
+	@mkdir -p $(1)
+	@cp -r tests $(1)/tests
+	@$(call sim_rtl,$(1),kotare_cmp_latency_tb,,$(SIM_CELLS), \
+	    $(TOP_MACRO_MODELS) $(R20_TOP_FILES) $(R20_LATENCY_FILES),$(1)/latency.log, \
+	    +seed=1 +period_ns=$(R20_PERIOD_NS) +bound=$(2)) || true
+endef
+
+bench-2.0: $(SIM_CELLS) $(R20_SRC)/applied
+	@$(call r20_run_bench,$(R20_BENCH_DIR),$(R20_TOP_FILES) $(R20_BENCH_FILES),$(R20_BENCH_RUNS),BENCH_RTL)
+	$(call r20_latency,$(R20_LATENCY_DIR),$(R20_LATENCY_BOUND))
+	@grep '^latency at ' $(R20_LATENCY_DIR)/latency.log || { tail -n 20 $(R20_LATENCY_DIR)/latency.log; exit 1; }
+	@[ "$$(grep -v '^\s*$$' $(R20_LATENCY_DIR)/latency.log | tail -n 1)" = "BENCH PASS" ] \
+	    || { echo "bench-2.0: the latency bench failed a bound of $(R20_LATENCY_BOUND) cycles"; exit 1; }
+	@echo "bench-2.0: every run passes on the 2.0 RTL, and latency is within $(R20_LATENCY_BOUND) cycles"
+
+# ----------------------------------------------------------------------------
+# Faulty designs
+# ----------------------------------------------------------------------------
+
+# The saturation run fails on each faulty copy of the 2.0 RTL and on the 1.3
+# RTL, with the messages of bench-1.4-demo. The run check fails on the 1.3
+# RTL, whose ID is one revision behind, and the latency bench on a bound of
+# 12 cycles.
+R20_BENCH_DEMO     := $(CHECKS_DIR)/bench-2.0-demo
+R20_SATURATION_RUN := +test=saturation +seed=16 +period_ns=$(R20_PERIOD_NS)
+R20_DEMO_RUN       := +test=registers,+seed=7
+
+# $(call r20_bench_fault,NAME,RTL,PATCH)
+define r20_bench_fault
+	@mkdir -p $(R20_BENCH_DEMO)/$(1)
+	@cp -r tests $(R20_BENCH_DEMO)/$(1)/tests
+	@cp -r $(2) $(R20_BENCH_DEMO)/$(1)/rtl
+	$(if $(3),@patch -d $(R20_BENCH_DEMO)/$(1) -p1 -s < $(3))
+	@$(call sim_rtl,$(R20_BENCH_DEMO)/$(1),kotare_cmp_tb,BENCH_RTL,$(SIM_CELLS), \
+	    $(TOP_MACRO_MODELS) $(subst $(R20_SRC)/rtl/,$(R20_BENCH_DEMO)/$(1)/rtl/,$(R20_TOP_FILES)) $(R20_BENCH_FILES), \
+	    $(R20_BENCH_DEMO)/$(1)/saturation.log,$(R20_SATURATION_RUN)) || true
+	$(call r14_expect_failure,$(1),$(R20_BENCH_DEMO)/$(1)/saturation.log,bench-2.0-demo)
+
+endef
+
+bench-2.0-demo: $(SIM_CELLS) $(R20_SRC)/applied $(R13_SRC)/applied \
+                $(foreach fault,$(R14_BENCH_FAULTS),tests/cases/$(fault).patch)
+	@rm -rf $(R20_BENCH_DEMO)
+	$(foreach fault,$(R14_BENCH_FAULTS),$(call r20_bench_fault,$(fault),$(R20_SRC)/rtl,tests/cases/$(fault).patch))
+	$(call r20_bench_fault,release-1.3,$(R13_SRC)/rtl,)
+	@mkdir -p $(R20_BENCH_DEMO)/runs-1.3/rtl
+	@cp -r $(R13_SRC)/rtl/. $(R20_BENCH_DEMO)/runs-1.3/rtl
+	@if $(call r20_run_bench,$(R20_BENCH_DEMO)/runs, \
+	        $(subst $(R20_SRC)/rtl/,$(R20_BENCH_DEMO)/runs-1.3/rtl/,$(R20_TOP_FILES)) $(R20_BENCH_FILES), \
+	        $(R20_DEMO_RUN),BENCH_RTL); then \
+	    echo "bench-2.0-demo: the 1.3 RTL passed $(R20_DEMO_RUN)"; exit 1; fi
+	@grep -h -m 1 'ID (000) reads' $(R20_BENCH_DEMO)/runs/*.log \
+	    || { echo "bench-2.0-demo: the 1.3 RTL failed $(R20_DEMO_RUN) without the ID message"; exit 1; }
+	$(call r20_latency,$(R20_BENCH_DEMO)/latency,12)
+	@if [ "$$(grep -v '^\s*$$' $(R20_BENCH_DEMO)/latency/latency.log | tail -n 1)" = "BENCH PASS" ]; then \
+	    echo "bench-2.0-demo: the latency bench passed a bound of 12 cycles"; exit 1; fi
+	@grep -m 3 'above 12' $(R20_BENCH_DEMO)/latency/latency.log \
+	    || { tail -n 5 $(R20_BENCH_DEMO)/latency/latency.log; echo "bench-2.0-demo: the latency run failed without a bound message"; exit 1; }
+	@echo "bench-2.0-demo: every faulty design and the lowered bound failed, as they must"
+
+# ----------------------------------------------------------------------------
+# Saturation on the final top netlist
+# ----------------------------------------------------------------------------
+
+# As bench-1.4-netlist, with the final 2.0 lane netlist in the four lanes.
+# Layouts are not rebuilt from here, so a missing netlist stops the target.
+R20_NETLIST_FINAL ?= $(R20_TOP_FINAL)/kotare_cmp.v
+R20_NETLIST_LANE  ?= $(R20_LANE_FINAL)/cmp_lane.v
+R20_NETLIST_DIR   := $(CHECKS_DIR)/bench-2.0-netlist
+
+# $(call r20_netlist_run,DIR,NETLIST)
+define r20_netlist_run
+	@for netlist in $(2) $(R20_NETLIST_LANE); do \
+	    [ -f $$netlist ] || { echo "$$netlist is missing; build its layout first"; exit 1; }; done
+	@rm -rf $(1)
+	@mkdir -p $(1)
+	@cp -r tests $(1)/tests
+	python3 scripts/stall_flops.py --netlist $(2) --out $(1)/stall_flops.svh
+	@$(call sim_netlist,$(1),kotare_cmp_tb,BENCH_NETLIST,$(SIM_CELLS), \
+	    $(TOP_MACRO_MODELS) $(R20_NETLIST_LANE) $(2) $(R20_BENCH_FILES),$(1)/saturation.log,$(R20_SATURATION_RUN)) || true
+endef
+
+bench-2.0-netlist: $(SIM_CELLS) $(R20_SRC)/applied
+	$(call r20_netlist_run,$(R20_NETLIST_DIR),$(R20_NETLIST_FINAL))
+	@grep '^saturation: \|^run saturation' $(R20_NETLIST_DIR)/saturation.log || tail -n 5 $(R20_NETLIST_DIR)/saturation.log
+	@[ "$$(grep -v '^\s*$$' $(R20_NETLIST_DIR)/saturation.log | tail -n 1)" = "BENCH PASS" ] \
+	    || { grep -m 10 'BENCH FAIL' $(R20_NETLIST_DIR)/saturation.log; echo "bench-2.0-netlist: FAIL on $(R20_NETLIST_FINAL)"; exit 1; }
+	@echo "bench-2.0-netlist: the counters of $(R20_NETLIST_FINAL) saturate and clear as specified"
+
+# The final 1.3 top netlist, with the 2.0 lanes, keeps revision 2 and
+# counters that wrap.
+R20_NETLIST_DEMO := $(CHECKS_DIR)/bench-2.0-netlist-demo
+
+bench-2.0-netlist-demo: $(SIM_CELLS) $(R20_SRC)/applied
+	$(call r20_netlist_run,$(R20_NETLIST_DEMO),$(R13_FINAL)/kotare_cmp.v)
+	$(call r14_expect_failure,release-1.3,$(R20_NETLIST_DEMO)/saturation.log,bench-2.0-netlist-demo)
+	@echo "bench-2.0-netlist-demo: the final 1.3 netlist failed the saturation test, as it must"
+
+.PHONY: bench-2.0 bench-2.0-demo bench-2.0-netlist bench-2.0-netlist-demo
+
+# ----------------------------------------------------------------------------
+# Reset race at the register bridge
+# ----------------------------------------------------------------------------
+
+# The core reset against the bridge acknowledge at the AHB side, on the
+# final top with its extraction and the lanes' scan views, one corner a
+# session.
+R20_RACE_DIR := $(CHECKS_DIR)/reset-race-2.0
+
+# $(call r20_reset_race,CORNER)
+r20_reset_race = RACE_DB=$(R20_TOP_FINAL)/kotare_cmp.odb RACE_SPEF=$(R20_TOP_FINAL)/kotare_cmp.spef \
+                 RACE_SDC=$(R20_TOP_SDC) RACE_PARTITION_LIB=$(R20_LANE_FINAL)/cmp_lane_scan_$(1).lib \
+                 RACE_PERIOD_PS=833.3 RACE_CORNER=$(1) RACE_OUT=$(R20_RACE_DIR)/$(1).tsv \
+                 $(PNR) scripts/reset_race.tcl > $(R20_RACE_DIR)/$(1).log 2>&1 \
+                 || { tail -n 20 $(R20_RACE_DIR)/$(1).log; exit 1; }
+
+report-reset-race-2.0: $(TECH)
+	@for file in $(R20_TOP_FINAL)/kotare_cmp.odb $(R20_TOP_FINAL)/kotare_cmp.spef \
+	        $(R20_LANE_FINAL)/cmp_lane_scan_SS.lib $(R20_LANE_FINAL)/cmp_lane_scan_FF.lib; do \
+	    [ -f $$file ] || { echo "$$file is missing; build its layout first"; exit 1; }; done
+	@rm -rf $(R20_RACE_DIR)
+	@mkdir -p $(R20_RACE_DIR)
+	@$(call r20_reset_race,SS)
+	@$(call r20_reset_race,FF)
+	@{ cat $(R20_RACE_DIR)/SS.tsv; sed 1,2d $(R20_RACE_DIR)/FF.tsv; } > $(R20_RACE_DIR)/reset_race.rpt
+	@grep -v '^#' $(R20_RACE_DIR)/reset_race.rpt | column -t -s $$'\t'
+
+.PHONY: report-reset-race-2.0
