@@ -290,3 +290,62 @@ H13   A run is cited by its number.                      low       None: a run's
                                                                    records.
 H14   Cluster 04 loses no AO32 or NOR2 gate.             low       Corrected to clusters 02, 03, 08 and 09.        Plan section 8
 ====  =================================================  ========  ==============================================  ============================
+
+6. Release 2.0 Findings
+=======================
+
+The targets of the 1.2 GHz grade were reviewed before the work began, in
+rows V1 to V5, and the timing closure plan was reviewed after the trial
+(R028) and before the release's sign-off runs, in rows W1 to W8, by a
+reviewer who had no part in it. That reviewer read the requirements, the
+plan, the trial record, both levels' constraints and settings, the locked
+limits and the trial's reports, and checked the arithmetic of each figure.
+Each row gives the failing case, its severity, the fix now in the Release
+2.0 Timing Closure Plan, the constraints or the flow, and the test or run
+that covers it.
+
+The table lists every finding.
+
+====  =================================================  ========  ==============================================  ============================
+Row   Failing case                                       Severity  Fix, or reason for none                         Covered by
+====  =================================================  ========  ==============================================  ============================
+V1    The locked bench counts the lane's stages, so a    serious   2.0 keeps 1.4's behaviour at every port and     The locked bench on the 2.0
+      register added to close a path fails it although             lane stage. The RTL may change only inside a    RTL and final netlists
+      latency and throughput hold.                                 stage, and 2.0 changes none.                    (sign-off bench and
+                                                                                                                   gatesim, ``bench-2.0``)
+V2    The limits held the area, not the outline or the   serious   The locked limits bound die width and height,   Sign-off ``goals`` and
+      pins, so a narrower top or a moved pin passed.               and both 2.0 configurations hold pins, pin      ``frozen``;
+                                                                   order, ports and outline against the 1.3 top    ``check-pins-2.0``
+                                                                   and the 1.0 lane.
+V3    The locked open-items row ``*`` lets any 2.0 item  none      Kept. A listed row gives OPEN, never PASS, and  ``signoff run --release``
+      stand open.                                                  the release bars allow nothing open.            on both 2.0 configurations
+V4    The clock limit rounded up to 833.4 ps.            serious   Both the period and the crossing bound are      Sign-off ``sdc``
+                                                                   0.8333 ns.
+V5    A one-period crossing bound admits the reset and   medium    The margin is measured on the 2.0 layout at SS  ``report-reset-race-2.0``
+      acknowledge race of row E11.                                 and FF and recorded. E11 stays a weakness.
+W1    ``rst_n`` was given 334 ps to close its bound,     serious   ``rst_n`` keeps 400 ps in both modes, counted   Sign-off ``sdc``,
+      which changes the aggregator's budget, while the             from ``clk`` at the port, so the bound holds    ``constrained`` and
+      miss came from the tree's 336 ps of insertion                the outside delay and the inside path.          ``exceptions``; ``rst_n``
+      that the budget from the mean arrival charged to                                                             slack; ``check-model-top``
+      a bound that ignores latency.                                                                                on 2.0
+W2    The per-corner hold budget keeps the reference     medium    The pin is chosen again at every update, once   Sign-off hold at FF at both
+      pin chosen before parasitics, and sign-off                   parasitics are known. One pin serves both       levels; flat timing
+      chooses its own pin at each corner, 8 ps apart               corners where sign-off takes one a corner, so   ``check-flat``
+      at FF in the trial, against 5 ps of hold margin.             a few ps of difference remain and are listed.
+W3    The plan names no run for flat timing, the model,  medium    Plan section 6 lists the project's checks on    ``r20-checks``,
+      stage margins, RC and correlation, thresholds,               both levels, the pin comparison, equivalence,   ``check-pins-2.0``,
+      scan, four-state reset, the reset race or power.             the benches, the reset race and power, and      ``eq-2.0``, ``bench-2.0``,
+                                                                   ``make signoff`` runs them.                     ``make signoff``
+W4    The tightest classes touch the banks and the       medium    Marked as estimates, with the setup margin      Plan section 3; release
+      register files, whose views are typical only,                that the bank's slow view may take.             notes
+      and the plan did not say so.
+W5    The plan cited run D while later constraints had   medium    The runs after the plan are recorded with the   R029
+      been built and not recorded.                                 constraints that they used.
+W6    ``page_ready`` has no hold guard, and resizing     low       Its hold cells and slack are read from each     Stage reports
+      took 36 to 45 ps of hold from it in 1.2 and 1.3.             stage's report. Listed.
+W7    Several figures were misstated (the stream         low       Corrected.                                      Plan sections 2 to 5
+      inputs, the FF offset, the class count, the
+      sources of the power figures).
+W8    The lane's stream-input budget was scaled, which   low       Derived from 400 ps and the top's input buffer  Plan section 2
+      cut the top's share from 150 to 58 ps.                       and wire, 37 ps at sign-off.
+====  =================================================  ========  ==============================================  ============================
