@@ -99,6 +99,7 @@ PHYSICAL_TARGETS ?=
 -include flow/release_1_4_checks.mk
 -include flow/release_2_0.mk
 -include flow/release_2_0_bench.mk
+-include flow/release_2_0_checks.mk
 
 # ----------------------------------------------------------------------------
 # Synthesis runs

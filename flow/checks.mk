@@ -121,9 +121,10 @@ check-scan-demo: $(SIM_CELLS) $(LANE_SCAN_NETLIST) $(TOP_SCAN_NETLIST)
 # Four-state reset
 # ----------------------------------------------------------------------------
 
-XPROP_BENCH     := tb/xprop_tb.sv
-XPROP_DIR       := $(CHECKS_DIR)/xprop
-XPROP_TOP_FILES ?= $(TOP_FILES)
+XPROP_BENCH      := tb/xprop_tb.sv
+XPROP_DIR        := $(CHECKS_DIR)/xprop
+XPROP_TOP_FILES  ?= $(TOP_FILES)
+XPROP_LANE_FILES ?= $(LANE_FILES)
 
 check-xprop: $(SIM_CELLS)
 	@rm -rf $(XPROP_DIR)
@@ -133,7 +134,7 @@ check-xprop: $(SIM_CELLS)
 	    || { tail -n 20 $(XPROP_DIR)/top/xprop.log; exit 1; }
 	@$(call sim_verdict,$(XPROP_DIR)/top/xprop.log,xprop)
 	$(call sim_rtl,$(XPROP_DIR)/lane,xprop_tb,XPROP_LANE,$(SIM_CELLS), \
-	    $(LANE_MACRO_MODELS) $(LANE_FILES) $(XPROP_BENCH),$(XPROP_DIR)/lane/xprop.log) \
+	    $(LANE_MACRO_MODELS) $(XPROP_LANE_FILES) $(XPROP_BENCH),$(XPROP_DIR)/lane/xprop.log) \
 	    || { tail -n 20 $(XPROP_DIR)/lane/xprop.log; exit 1; }
 	@$(call sim_verdict,$(XPROP_DIR)/lane/xprop.log,xprop)
 

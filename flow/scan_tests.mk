@@ -181,9 +181,10 @@ RESET_SHIFT_SEEDS     ?= 1 2 3 4 5 6 7 8
 RESET_SHIFT_RELEASED  ?= u_ahb_reset_sync.
 RESET_SHIFT_NOT_RESET ?= u_ahb_slave.scratch[
 
-# $(call reset_shift_run,DIR,FILES,SEED,PLUSARGS) leaves DIR/reset-SEED.log.
+# $(call reset_shift_run,DIR,FILES,SEED,PLUSARGS[,RELEASED]) leaves
+# DIR/reset-SEED.log.
 reset_shift_run = $(call sim_netlist,$(1),reset_shift_tb,,$(SIM_CELLS),$(2),$(1)/reset-$(3).log,+seed=$(3) \
-                  '+released=$(RESET_SHIFT_RELEASED)' '+not_reset=$(RESET_SHIFT_NOT_RESET)' $(4))
+                  '+released=$(strip $(or $(5),$(RESET_SHIFT_RELEASED)))' '+not_reset=$(RESET_SHIFT_NOT_RESET)' $(4))
 
 check-reset-shift: $(SIM_CELLS) $(LANE_SCAN_NETLIST) $(TOP_SCAN_NETLIST)
 	@rm -rf $(RESET_SHIFT_DIR)
@@ -205,8 +206,9 @@ check-reset-shift: $(SIM_CELLS) $(LANE_SCAN_NETLIST) $(TOP_SCAN_NETLIST)
 # The same run with rst_n alone must fail on every seed, with the loaded
 # SCRATCH read back in the first transfer. A run that ends without a
 # verdict fails the demonstration.
-RESET_SHIFT_DEMO_DIR   := $(CHECKS_DIR)/reset-shift-demo
-RESET_SHIFT_DEMO_SEEDS ?= $(shell seq 1 24)
+RESET_SHIFT_DEMO_DIR      := $(CHECKS_DIR)/reset-shift-demo
+RESET_SHIFT_DEMO_SEEDS    ?= $(shell seq 1 24)
+RESET_SHIFT_DEMO_RELEASED ?= $(RESET_SHIFT_RELEASED)
 
 check-reset-shift-hresetn-demo: $(SIM_CELLS) $(LANE_SCAN_NETLIST) $(TOP_SCAN_NETLIST)
 	@rm -rf $(RESET_SHIFT_DEMO_DIR)
@@ -214,7 +216,8 @@ check-reset-shift-hresetn-demo: $(SIM_CELLS) $(LANE_SCAN_NETLIST) $(TOP_SCAN_NET
 	@$(call scan_table,$(RESET_SHIFT_DEMO_DIR))
 	@missed=""; for seed in $(RESET_SHIFT_DEMO_SEEDS); do \
 	    log=$(RESET_SHIFT_DEMO_DIR)/reset-$$seed.log; \
-	    $(call reset_shift_run,$(RESET_SHIFT_DEMO_DIR),$(RESET_SHIFT_FILES),$$seed,+core_reset_only) || true; \
+	    $(call reset_shift_run,$(RESET_SHIFT_DEMO_DIR),$(RESET_SHIFT_FILES),$$seed,+core_reset_only, \
+	        $(RESET_SHIFT_DEMO_RELEASED)) || true; \
 	    if ! grep -q 'reset shift: \(PASS\|FAIL\)' $$log; then \
 	        echo "check-reset-shift-hresetn-demo: FAIL, seed $$seed ended without a verdict"; \
 	        tail -n 8 $$log; exit 1; fi; \

@@ -13,6 +13,7 @@ LEVEL_top  := kotare_cmp
 
 # The routed lane's views, as the top reads them.
 LANE_VIEWS_DIR ?= build/cmp_lane/final
+LANE_VIEW_NAME ?= cmp_lane
 LANE_INSTANCES := u_lane0 u_lane1 u_lane2 u_lane3
 
 check_report = $(CHECKS_DIR)/$(1)/$(LEVEL_$(2)).rpt
@@ -26,6 +27,10 @@ LEVEL_DIR_top  ?= build/kotare_cmp
 
 stage_db   = $(LEVEL_DIR_$(1))/$(2)
 final_file = $(LEVEL_DIR_$(1))/final/$(LEVEL_$(1)).$(2)
+
+# Functional constraints of each level, for a later release with its own
+CHECK_SDC_lane ?= constraints/cmp_lane.func.sdc
+CHECK_SDC_top  ?= constraints/kotare_cmp.func.sdc
 
 # ----------------------------------------------------------------------------
 # Targets
@@ -57,8 +62,11 @@ CHECK_LISTED := 10
 # ----------------------------------------------------------------------------
 
 # Each stage's timing report is brought up to date with its database first.
-check-margins-lane: build/cmp_lane/place/reports/timing.rpt
-check-margins-top: build/kotare_cmp/place/reports/timing.rpt
+MARGIN_TIMING_lane ?= build/cmp_lane/place/reports/timing.rpt
+MARGIN_TIMING_top  ?= build/kotare_cmp/place/reports/timing.rpt
+
+check-margins-lane: $(MARGIN_TIMING_lane)
+check-margins-top: $(MARGIN_TIMING_top)
 
 check-margins-%:
 	@CHECK_LEVEL=$(LEVEL_$*) CHECK_REPORT=$(call check_report,margins,$*) MARGIN_DIR=$(LEVEL_DIR_$*) \
@@ -86,7 +94,7 @@ check-vt-%:
 CELLS_SHIFT_STAGE ?=
 CELLS_SPARE_PLAN  ?=
 cells_env = $(call check_env,cell-use,$(1)) CELLS_GATE_INSTANCE=$(CELLS_GATE_INSTANCE) \
-            CELLS_SDC=constraints/$(LEVEL_$(1)).func.sdc \
+            CELLS_SDC=$(CHECK_SDC_$(1)) \
             CELLS_SWAP_DEF=$(call stage_db,$(1),place/4_taps.def) \
             CELLS_PLACED_DEF=$(call stage_db,$(1),place/8_placed.def) \
             CELLS_REPAIR_DEFS="1_cts $(call stage_db,$(1),cts/1_cts.def) $(CELLS_SHIFT_STAGE) \
@@ -167,7 +175,7 @@ ESTIMATE_DIR      := $(RC_DIR)/estimate
 # $(call layer_estimates,LEVEL,TABLE) splits the level's global-route
 # estimate by layer, with the cuts and other layers from TABLE.
 layer_estimates = LAYER_LEVEL=$(LEVEL_$(1)) LAYER_DB=$(call stage_db,$(1),route/2_global.odb) \
-                  LAYER_SDC=constraints/$(LEVEL_$(1)).func.sdc LAYER_PARTITION_LIB=$(call partition_lib,$(1),SS) \
+                  LAYER_SDC=$(CHECK_SDC_$(1)) LAYER_PARTITION_LIB=$(call partition_lib,$(1),SS) \
                   LAYER_TABLE=$(2) LAYER_OUT=$(ESTIMATE_DIR)/$(LEVEL_$(1)) \
                   $(PNR) scripts/estimate_layers.tcl > $(ESTIMATE_DIR)/$(LEVEL_$(1)).log 2>&1 \
                   || { tail -n 20 $(ESTIMATE_DIR)/$(LEVEL_$(1)).log; exit 1; }
@@ -193,10 +201,10 @@ fit-layer-rc: $(RC_DIR)/cmp_lane.spef $(RC_DIR)/kotare_cmp.spef
 # database, its global routes and the set-up's layer table.
 RC_TABLE_cmp_lane   ?= $(TECH_DIR)/rc_cmp_lane.tcl
 RC_TABLE_kotare_cmp ?= $(TECH_DIR)/rc_kotare_cmp.tcl
-partition_lib = $(if $(filter top,$(1)),$(LANE_VIEWS_DIR)/cmp_lane_$(2).lib)
+partition_lib = $(if $(filter top,$(1)),$(LANE_VIEWS_DIR)/$(LANE_VIEW_NAME)_$(2).lib)
 
 # $(call net_delays,LEVEL,VARIABLES,OUT) writes the delays of one session.
-net_delays = DELAY_LEVEL=$(LEVEL_$(1)) DELAY_SDC=constraints/$(LEVEL_$(1)).func.sdc \
+net_delays = DELAY_LEVEL=$(LEVEL_$(1)) DELAY_SDC=$(CHECK_SDC_$(1)) \
              DELAY_PARTITION_LIB=$(call partition_lib,$(1),SS) $(2) DELAY_OUT=$(strip $(3)) \
              $(PNR) scripts/net_delays.tcl > $(patsubst %.tsv,%.log,$(strip $(3))) 2>&1 \
              || { tail -n 20 $(patsubst %.tsv,%.log,$(strip $(3))); exit 1; }
@@ -225,7 +233,7 @@ CORR_DIR := $(CHECKS_DIR)/correlation
 SIGNOFF_RUNS_cmp_lane   ?= build/signoff/cmp_lane build/signoff-lane-timing
 SIGNOFF_RUNS_kotare_cmp ?= build/signoff/kotare_cmp build/signoff-top-timing
 
-endpoint_slacks = SLACK_LEVEL=$(LEVEL_$(1)) SLACK_SDC=constraints/$(LEVEL_$(1)).func.sdc \
+endpoint_slacks = SLACK_LEVEL=$(LEVEL_$(1)) SLACK_SDC=$(CHECK_SDC_$(1)) \
                   SLACK_DB=$(call stage_db,$(1),route/2_global.odb) SLACK_RC=$(RC_TABLE_$(LEVEL_$(1))) \
                   SLACK_PARTITION_LIB=$(call partition_lib,$(1),SS) SLACK_OUT=$(2) \
                   $(PNR) scripts/endpoint_slacks.tcl > $(2:.tsv=.log) 2>&1 \
@@ -250,7 +258,7 @@ CLOCK_CORNERS := SS FF
 
 # $(call clock_arrivals,LEVEL,CORNER,DIR) writes the arrivals of one corner.
 clock_arrivals = ARRIVAL_LEVEL=$(LEVEL_$(1)) ARRIVAL_CORNER=$(2) ARRIVAL_DB=$(call final_file,$(1),odb) \
-                 ARRIVAL_SPEF=$(RC_DIR)/$(LEVEL_$(1)).spef ARRIVAL_SDC=constraints/$(LEVEL_$(1)).func.sdc \
+                 ARRIVAL_SPEF=$(RC_DIR)/$(LEVEL_$(1)).spef ARRIVAL_SDC=$(CHECK_SDC_$(1)) \
                  ARRIVAL_PARTITION=cmp_lane ARRIVAL_PARTITION_LIB=$(call partition_lib,$(1),$(2)) \
                  ARRIVAL_OUT=$(3)/$(LEVEL_$(1))_$(2).tsv \
                  $(PNR) scripts/clock_arrivals.tcl > $(3)/$(LEVEL_$(1))_$(2).log 2>&1 \
@@ -261,7 +269,7 @@ clock_env = $(call check_env,clock,$(1)) CLOCK_CORNERS="$(CLOCK_CORNERS)" CLOCK_
             CLOCK_VIEW_TOLERANCE_PS=$(CLOCK_VIEW_TOLERANCE_PS) CLOCK_LEVEL_SKEW_PS=$(CLOCK_LEVEL_SKEW_PS) \
             $(foreach corner,$(CLOCK_CORNERS),CLOCK_ARRIVALS_$(corner)=$(2)/$(LEVEL_$(1))_$(corner).tsv)
 
-clock_views = $(foreach corner,$(CLOCK_CORNERS),$(corner) $(LANE_VIEWS_DIR)/cmp_lane_$(corner).lib)
+clock_views = $(foreach corner,$(CLOCK_CORNERS),$(corner) $(LANE_VIEWS_DIR)/$(LANE_VIEW_NAME)_$(corner).lib)
 
 # The top also reads the routed lane's own arrivals, so it times the lane as
 # well.
@@ -313,7 +321,9 @@ check-flat: $(RC_DIR)/kotare_cmp.spef $(RC_DIR)/cmp_lane.spef
 
 # The lane in a one-instance shell goes through read_spef -path as the lanes
 # of the top do, so the method is tried before the top is routed.
-FLAT_SHELL := $(FLAT_DIR)/cmp_lane_shell.v
+FLAT_SHELL          := $(FLAT_DIR)/cmp_lane_shell.v
+FLAT_LANE_SDC_func  ?= constraints/cmp_lane.func.sdc
+FLAT_LANE_SDC_shift ?= constraints/cmp_lane.shift.sdc
 
 check-flat-lane: $(RC_DIR)/cmp_lane.spef
 	@mkdir -p $(FLAT_DIR)
@@ -321,7 +331,7 @@ check-flat-lane: $(RC_DIR)/cmp_lane.spef
 	@$(foreach mode,$(FLAT_MODES),$(foreach corner,$(CLOCK_CORNERS), \
 	    FLAT_BARE_PORTS=1 $(call flat_session,$(FLAT_DIR)/cmp_lane_shell,cmp_lane_shell, \
 	        $(call final_file,lane,v) $(FLAT_SHELL),u_lane0 $(RC_DIR)/cmp_lane.spef,$(mode),$(corner), \
-	        constraints/cmp_lane.$(mode).sdc);))
+	        $(FLAT_LANE_SDC_$(mode)));))
 	@$(call check_env,flat,lane) FLAT_RESULTS="$(call flat_results,$(FLAT_DIR)/cmp_lane_shell)" tclsh scripts/check_flat.tcl
 
 # ----------------------------------------------------------------------------
@@ -351,7 +361,7 @@ MODEL_SPEFS_top      = - $(call final_file,top,spef) \
 
 # $(call port_session,LEVEL,OUT,TOP,NETLISTS,CORNER,VARIABLES) writes OUT.tsv.
 port_session = PORT_TOP=$(strip $(3)) PORT_NETLISTS="$(strip $(4))" PORT_CORNER=$(strip $(5)) \
-               PORT_SDC=constraints/$(LEVEL_$(1)).func.sdc PORT_OUT=$(strip $(2)).tsv $(6) \
+               PORT_SDC=$(CHECK_SDC_$(1)) PORT_OUT=$(strip $(2)).tsv $(6) \
                $(PNR) scripts/port_timing.tcl > $(strip $(2)).log 2>&1 \
                || { tail -n 20 $(strip $(2)).log; exit 1; }
 
@@ -368,7 +378,9 @@ model_sessions = tclsh scripts/partition_shell.tcl $(call final_file,$(1),v) $(L
                      $(call port_session,$(1),$(2)/model_$(corner),$(LEVEL_$(1))_shell, \
                          $(call model_shell,$(1),$(2)),$(corner),PORT_MODEL=$(3)/$(LEVEL_$(1))_$(corner).lib);)
 
-check-model-lane: $(LANE_FINAL_VIEWS)
+MODEL_VIEWS_lane ?= $(LANE_FINAL_VIEWS)
+
+check-model-lane: $(MODEL_VIEWS_lane)
 check-model-top: $(TOP_FINAL_VIEWS)
 
 check-model-%:

@@ -48,6 +48,9 @@ if {[info exists ::env(CHECK_SETTINGS)]} {
 }
 set tech_file   build/tech/tech.tcl
 set limits_file signoff/$design.limits.toml
+if {[info exists ::env(CHECK_LIMITS)]} {
+    set limits_file $::env(CHECK_LIMITS)
+}
 foreach file [list $def_file $tech_file $limits_file $settings/floorplan.tcl \
                   $settings/power.tcl $settings/place.tcl $settings/scan.tcl] {
     if {![file readable $file]} {
@@ -72,7 +75,11 @@ foreach vt {R L SL} {
 foreach lef $tech(macro_lefs) {
     read_lef $lef
 }
-# The top is placed on the lane views that the settings name.
+# The top is placed on the lane views that the settings name, or on those
+# of a later release of the lane in CHECK_LANE_VIEWS.
+if {[info exists ::env(CHECK_LANE_VIEWS)]} {
+    set lane_views $::env(CHECK_LANE_VIEWS)
+}
 if {$design eq "kotare_cmp"} {
     read_lef $lane_views/cmp_lane.lef
 }
