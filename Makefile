@@ -191,16 +191,19 @@ early-lane: build/signoff-early-cmp_lane/report.json
 early-top: build/signoff-early-kotare_cmp/report.json
 
 # Release run: every level to GDS and its hand-off views, release 1.1's ECO
-# on the 1.0 top, the 1.2 and 1.3 tops, and release 1.4's ECO on the 1.3
-# top. The whole sign-offs of the lane and the five tops run one at a time
-# for memory, with the project's own
-# checks on each layout. Every part runs, and the target fails if any did.
+# on the 1.0 top, the 1.2 and 1.3 tops, release 1.4's ECO on the 1.3 top,
+# and the 2.0 lane and top. The whole sign-offs of the two lanes and the six
+# tops run one at a time for memory, the 2.0 lane ahead of its top, with the
+# project's own checks on each layout. Every part runs, and the target fails
+# if any did.
 SIGNOFF_PARTS := lane-signoff top-signoff check-scan-lane check-scan-top check-xprop bench-lane check-formal \
                  signoff-checks eco-signoff check-eco check-eco-demo bench-1.1 eq-1.1 eco-checks \
                  r12-signoff bench-1.2 eq-1.2 eq-1.2-demo r12-checks \
                  r13-signoff eq-1.3 eq-1.3-demo check-lane-scan-views r13-checks \
                  r14-signoff eq-1.4 eq-1.4-demo bench-1.4 bench-1.4-demo bench-1.4-netlist bench-1.4-netlist-demo \
-                 formal-1.4 formal-1.4-demo r14-checks
+                 formal-1.4 formal-1.4-demo r14-checks \
+                 r20-lane-signoff r20-top-signoff eq-2.0 eq-2.0-demo bench-2.0 bench-2.0-demo \
+                 bench-2.0-netlist bench-2.0-netlist-demo formal-2.0 r20-checks report-reset-race-2.0
 
 signoff: all
 	@failed=""; \

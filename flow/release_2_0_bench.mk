@@ -218,3 +218,27 @@ report-reset-race-2.0: $(TECH)
 	@grep -v '^#' $(R20_RACE_DIR)/reset_race.rpt | column -t -s $$'\t'
 
 .PHONY: report-reset-race-2.0
+
+# ----------------------------------------------------------------------------
+# Formal properties on the 2.0 RTL
+# ----------------------------------------------------------------------------
+
+# Every proof of 1.0 and 1.4, with its RTL files taken from the 2.0 copy.
+# Each proof's file list must name the copy, or the target fails.
+R20_FORMAL_DIR    := $(FORMAL_DIR)/release-2.0
+R20_FORMAL_PROOFS := $(FORMAL_PROOFS) $(R14_FORMAL_PROOF)
+
+formal-2.0: $(R20_SRC)/applied
+	@rm -rf $(R20_FORMAL_DIR)
+	@mkdir -p $(R20_FORMAL_DIR)
+	@failed=0; for proof in $(R20_FORMAL_PROOFS); do \
+	    sed -e 's#^rtl/#$(R20_SRC)/rtl/#' -e 's#^$(R14_SRC)/rtl/#$(R20_SRC)/rtl/#' tests/formal/$$proof.sby \
+	        > $(R20_FORMAL_DIR)/$$proof.sby; \
+	    if grep -q '^rtl/\|^$(R14_SRC)/' $(R20_FORMAL_DIR)/$$proof.sby || ! grep -q '^$(R20_SRC)/rtl/' $(R20_FORMAL_DIR)/$$proof.sby; then \
+	        echo "FAIL  $$proof: its files do not all come from $(R20_SRC)"; failed=1; continue; fi; \
+	    sby -f -d $(R20_FORMAL_DIR)/$$proof $(R20_FORMAL_DIR)/$$proof.sby > $(R20_FORMAL_DIR)/$$proof.log 2>&1 || true; \
+	    if grep -q 'DONE (PASS' $(R20_FORMAL_DIR)/$$proof.log; then echo "pass  $$proof"; \
+	    else echo "FAIL  $$proof"; tail -n 8 $(R20_FORMAL_DIR)/$$proof.log; failed=1; fi; \
+	done; exit $$failed
+
+.PHONY: formal-2.0
