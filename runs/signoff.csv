@@ -12,6 +12,19 @@ cmp_lane,setup_slack_ns,0.048775
 cmp_lane,synth_cells,19499
 cmp_lane,timed_endpoints,16894
 cmp_lane,wire_length_um,129168
+cmp_lane-2.0,bench_objects_per_kcycle,8000
+cmp_lane-2.0,cell_area_um2,3349.65
+cmp_lane-2.0,core_area_um2,8097.85
+cmp_lane-2.0,die_area_um2,8293.57
+cmp_lane-2.0,excepted_endpoints,0
+cmp_lane-2.0,exceptions,2
+cmp_lane-2.0,hold_slack_ns,0.00866
+cmp_lane-2.0,period_ns,0.8333
+cmp_lane-2.0,power_mw,40.9711
+cmp_lane-2.0,setup_slack_ns,0.051815
+cmp_lane-2.0,synth_cells,19556
+cmp_lane-2.0,timed_endpoints,16894
+cmp_lane-2.0,wire_length_um,132544
 kotare_cmp,bench_objects_per_kcycle,8000
 kotare_cmp,cell_area_um2,4786.26
 kotare_cmp,core_area_um2,53311.8
@@ -82,3 +95,17 @@ kotare_cmp-1.4,setup_slack_ns,0.065061
 kotare_cmp-1.4,synth_cells,21425
 kotare_cmp-1.4,timed_endpoints,38693
 kotare_cmp-1.4,wire_length_um,327633
+kotare_cmp-2.0,bench_objects_per_kcycle,8000
+kotare_cmp-2.0,cell_area_um2,5145.09
+kotare_cmp-2.0,core_area_um2,53311.8
+kotare_cmp-2.0,die_area_um2,53985.1
+kotare_cmp-2.0,excepted_endpoints,256
+kotare_cmp-2.0,exceptions,13
+kotare_cmp-2.0,hold_slack_ns,0.011033
+kotare_cmp-2.0,max_delays_ns,0.8333
+kotare_cmp-2.0,period_ns,0.8333
+kotare_cmp-2.0,power_mw,227.587
+kotare_cmp-2.0,setup_slack_ns,0.035147
+kotare_cmp-2.0,synth_cells,21439
+kotare_cmp-2.0,timed_endpoints,38693
+kotare_cmp-2.0,wire_length_um,341393
