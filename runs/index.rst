@@ -74,6 +74,10 @@ R026   d2db995  1.2 top     release run   +59.1 ps     0         +11.0 ps  0    
 R026   d2db995  1.3 top     release run   +66.3 ps     0         +11.4 ps  0         0      SIGNOFF PASS --release, same DEF
 R026   d2db995  1.4 top     release run   +65.1 ps     0         +11.4 ps  0         0      SIGNOFF PASS --release, 1 own miss
 R027   c0fc8b2  1.4 top     checks        n/a          n/a       n/a       n/a       n/a    scan gaps closed, model misses
+R028   fcf3283  2.0 lane    trial         +52.8 ps     0         +8.7 ps   0         n/a    1.4 RTL at 833.3 ps, timing only
+R028   fcf3283  2.0 top     trial         +31.8 ps     0         +9.3 ps   0         n/a    hold budgets mended, timing only
+R029   34571b1  2.0 lane    sign-off      +51.8 ps     0         +8.7 ps   0         0      SIGNOFF PASS, recorded, 54.5%
+R029   34571b1  2.0 top     sign-off      +35.1 ps     0         +11.0 ps  0         0      SIGNOFF PASS, recorded, 3 own misses
 =====  =======  ==========  ============  ===========  ========  ========  ========  =====  ==============================
 
 2. RTL Freeze
