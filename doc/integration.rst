@@ -488,3 +488,39 @@ Power, workload, TT               191.5 mW for the block (est.), as 1.3
 
 A mask set moves from 1.3 to 1.4 with new masks for the changed metal and
 via layers alone.
+
+12. Release 2.0
+===============
+
+Release 2.0 is the 1.2 GHz grade of 1.4, with both levels laid out again.
+Its function, register map (ID 0x4B430003), pins, pin table and outline
+are 1.4's, so the chip places it where 1.4 stands, as section 1 and the
+1.3 pin table give, and it behaves the same at every port cycle for cycle.
+Its views are in ``build/handoff/kotare_cmp-2.0``: the top's and the
+2.0 lane's GDS, netlist, SPEF, LEF and Liberty at SS, TT and FF, both
+modes' constraints, the spare table and the pin comparison. The following
+table gives what the chip changes for the grade, from run R029.
+
+================================  ==========================================================
+Item                              Release 2.0
+================================  ==========================================================
+``clk``                           833.3 ps (1.2 GHz), 30 ps setup and 8 ps hold uncertainty
+Crossings, ``rst_n``              Bounded by 833.3 ps. ``rst_n`` keeps 400 ps, now counted
+                                  from ``clk`` at the port in both modes
+Port budgets                      As section 3 in ns. The other ports' 40% is 334 ps
+Timing views                      The 2.0 views alone. A 1.4 view does not time 2.0
+Insertion delay                   Mean 328.3 ps at the top's registers at SS and 183.6 ps
+                                  at FF, the lanes' registers 334.0 to 342.9 and 187.9 to
+                                  201.1 ps (``make r20-checks``, check-clock)
+Power, workload, TT               227.6 mW for the block (est.), 1.19 times 1.4's. Leakage
+                                  3.2 mW, 1.4%
+Static IR drop                    1.08% at the top and 0.44% in a lane (est.), at 2.4 mW a
+                                  bank and 1.8 mW a register file
+Reset race                        The core reset reaches the AHB side 523.5 ps ahead of an
+                                  acknowledge at SS and 665.1 ps at FF (1.4: 862.1 ps at SS)
+================================  ==========================================================
+
+The hclk and shift clocks, the scan chains and the tester's sequence of
+section 10.2, the test time of 999 shift cycles, the supply connection and
+the spare clusters are those of 1.3. Latency is at most 17 ``clk`` cycles
+uncontended, as on 1.4, so it is 14.2 ns at 1.2 GHz.
