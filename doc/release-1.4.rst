@@ -147,6 +147,13 @@ are new or changed.
 - One CI run of the 1.4 function stopped in the sign-off command's mutant
   step with "Text file busy" as a bench script started. A second run
   passed, and CI now gives that run four cores.
+- A later ``make signoff`` on a clean checkout of ``ebb50b2`` ended with
+  ``formal-1.4-demo`` among its failures, with every figure of R026 the
+  same. The faulty copy ``stall_stops_short`` breaks two assertions of the
+  counter proof (it holds at 0xFFFFFFFE while stalled and adds one at
+  0xFFFFFFFF), and the engine reported ``held_at_limit`` where the
+  demonstration expected ``counted``. The demonstration now accepts either
+  (R026, section 6).
 
 6. Hand-off
 ===========

@@ -108,3 +108,21 @@ to V6 and no base layer.
 - The capture and reset-after-shift tests that close the 1.3 gaps are not
   in this run (R027 ran them on the same layout).
 - The RC estimate and the slack correlation were not measured on 1.4.
+
+6. Later Run of the Same Commit
+===============================
+
+``make signoff`` on a clean checkout of commit ``ebb50b2`` ended with
+``signoff: failed: signoff-checks check-eco eco-checks r12-checks r13-checks
+formal-1.4-demo r14-checks``. Every other figure of that run matched this
+one: each DEF and GDS of the lane and the 1.0 to 1.4 tops byte for byte,
+and the six SIGNOFF PASS verdicts. In it the faulty copy
+``stall_stops_short`` failed the counter proof on ``held_at_limit``, where
+the demonstration expected ``counted``. Five more runs of that proof gave
+``counted`` four times and ``held_at_limit`` once.
+
+Both are true failures of that copy, which holds at 0xFFFFFFFE while
+stalled and adds one at 0xFFFFFFFF. The engine reports whichever it meets
+first, and that differs from run to run. The demonstration now accepts
+either assertion (commit ``42d061c``), and six runs of it in a row passed,
+each with ``counted``.
