@@ -128,8 +128,9 @@ these items.
 - The layout sessions choose one reference pin for a port's hold budget at
   both corners, where sign-off chooses one a corner, a few ps apart.
 - Paths into and out of the memories are estimates, because the memories
-  have a typical view only, with 10% added. The top's worst path ends at a
-  bank's write data.
+  have a typical view only, with 10% added. The top's paths into the banks
+  have +33.0 ps in the flow's final database. Sign-off's worst top path is
+  a stream input into lane 3 through the lane's view, +35.1 ps.
 - The reset-after-shift demonstration needed one more flop loaded
   released on the 2.0 chain order: before that, seed 13 passed without
   ``hresetn``.

@@ -78,9 +78,27 @@ Throughput                      8000             8000             8000          
 The top's leakage is that of its own cells, since each lane counts with
 its own run, so the block leaks 3.2 mW of 227.6 mW (1.4%; 1.4: 1.6%).
 Power and IR drop are estimates, because the memories have no layout and
-a typical view only. The worst functional path at the top runs from the
-page merger's link buffers into a bank's write data, and the paths into
-the banks are estimates for the same reason.
+a typical view only, and so are the paths into and out of them.
+
+The worst paths at SS and FF in the functional mode are these (slack in
+ns, from each run's ``timing/func`` reports).
+
+.. code-block:: text
+
+   cmp_lane-2.0, setup SS
+   0.0518  u_coder.g_engine[1].u_engine.u_residual.residual[17] -> u_coder.g_engine[1].u_engine.u_rice.g_field[1].u_field.k[0]
+   0.0562  u_coder.g_engine[0].u_engine.u_residual.residual[49] -> u_coder.g_engine[0].u_engine.u_rice.g_field[4].u_field.k[0]
+   cmp_lane-2.0, hold FF
+   0.0087  u_coder.g_engine[0].u_engine.held_object[0] -> u_coder.crossing[2][10]
+   kotare_cmp-2.0, setup SS
+   0.0351  in3_data[122] (input port) -> u_lane3 (lane view)
+   0.0409  u_page_reader.page_register[1].word[390] -> page_data[134] (output port)
+   kotare_cmp-2.0, hold FF
+   0.0110  u_ready_queue.row_entry[1][5] -> u_ready_queue.row_entry[1][7]
+
+The top's worst path is a stream input into lane 3, through the lane's
+view, where the flow's final database had the link buffers into a bank's
+write data (+33.0 ps) and gave the stream inputs more.
 
 The top's control mutants score 85.0% against 90.0% on 1.4. Mutant 97
 (``cmp_lane_word_buffer.sv`` line 68, lane 3's ``closes``) survives. On
