@@ -62,6 +62,19 @@ Shift repair                    Hold repair with the 1.3 shift constraints
                                 it (``route_start``)
 ==============================  =============================================
 
+Release 2.0 builds both levels again, the lane in ``build/cmp_lane-2.0``
+and the top in ``build/kotare_cmp-2.0``, with constraints of their own
+(``SDC_OF_LEVEL-RELEASE``) and the synthesis script's ``SYNTH_SDC``. Its
+settings (``flow/config/release-2.0.tcl``) take the 1.3 additions at the
+top, leave out the delay cells at ``page_ready``, repair the top to 40 ps
+at global routing (``route_setup_margin``), and set
+``port_min_at_reference`` at both levels. With it, a port's ``-min``
+budget stays at a reference pin, chosen again at every update of the
+budgets (``flow/port_budgets.tcl``), so that a session with both corners
+times each corner's hold from that corner's own clock arrival. Without it,
+the earliest mean arrival over the corners serves both, which at SS is the
+FF arrival.
+
 A change in metal alone runs as one stage on a routed top
 (``flow/metal_eco.tcl``), as release 1.4 does on the 1.3 top. It reads a
 table of used spares, with the net on every pin, and a table of the base
