@@ -27,7 +27,8 @@ Both levels were signed off whole with ``--record`` at commit ``34571b1``
    SIGNOFF PASS cmp_lane-2.0: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
    SIGNOFF PASS kotare_cmp-2.0: 30 passed; not applicable: antenna, rebuilt, faults, record
 
-The release run, ``make release`` on a clean checkout of ``34571b1``, which
+The release run, ``make release`` on a clean checkout of ``25275b0``, whose
+layouts and scripts are those of ``34571b1``, which
 signs off 1.0 to 1.4 and both 2.0 levels with the release bars, has not
 ended at this commit.
 
