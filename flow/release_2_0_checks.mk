@@ -39,8 +39,7 @@ check-floorplan-2.0: $(R20_TOP_PLACE)/8_placed.def $(R20_LANE_FINAL)/cmp_lane.le
 
 # The same trace must fail on a copy of the placed netlist in which one flop
 # of another core chain has moved into the longest, and on the placed 1.0
-# top, whose core chains hold over 2,000 flops. The 1.0 top is read as it
-# stands and is never rebuilt here.
+# top, whose core chains hold over 2,000 flops.
 R20_FLOORPLAN_DEMO  := $(R20_FLOORPLAN_DIR)-demo
 R20_CORE_CHAIN_LIST := 16 17 18 20 21 22 23
 
@@ -53,9 +52,8 @@ r20_moved_flops = $$(awk -v chains='$(R20_CORE_CHAIN_LIST)' \
                              for (c in count) if (c != longest && (donor == "" || count[c] > count[donor])) donor = c; \
                              print flop[donor, 10], flop[donor, 9], flop[longest, 10] }' $(1))
 
-check-floorplan-2.0-demo: $(R20_TOP_PLACE)/8_placed.v $(SIM_CELLS) $(R20_LANE_FINAL)/cmp_lane.v
-	@test -f $(TOP_PLACE)/8_placed.v -a -f $(LANE_FINAL)/cmp_lane.v \
-	    || { echo "check-floorplan-2.0-demo: no placed 1.0 top or final 1.0 lane netlist"; exit 1; }
+check-floorplan-2.0-demo: $(R20_TOP_PLACE)/8_placed.v $(SIM_CELLS) $(R20_LANE_FINAL)/cmp_lane.v \
+                          $(TOP_PLACE)/8_placed.v $(LANE_FINAL)/cmp_lane.v
 	@rm -rf $(R20_FLOORPLAN_DEMO)
 	@mkdir -p $(R20_FLOORPLAN_DEMO)/good $(R20_FLOORPLAN_DEMO)/moved $(R20_FLOORPLAN_DEMO)/release-1.0
 	$(call trace_chains,$(R20_FLOORPLAN_DEMO)/good,kotare_cmp,$(R20_TOP_PLACE)/8_placed.v $(R20_LANE_FINAL)/cmp_lane.v, \
