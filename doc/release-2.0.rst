@@ -27,10 +27,20 @@ Both levels were signed off whole with ``--record`` at commit ``34571b1``
    SIGNOFF PASS cmp_lane-2.0: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
    SIGNOFF PASS kotare_cmp-2.0: 30 passed; not applicable: antenna, rebuilt, faults, record
 
-The release run, ``make release`` on a clean checkout of ``25275b0``, whose
-layouts and scripts are those of ``34571b1``, which
-signs off 1.0 to 1.4 and both 2.0 levels with the release bars, has not
-ended at this commit.
+A clean checkout of ``25275b0``, whose layouts and scripts are those of
+``34571b1``, rebuilt both levels byte for byte (lane DEF ``0ac792bf``, top
+DEF ``b268ca71``) and ran every 2.0 part of the release run with the
+release bars, one whole sign-off at a time, with the lock judged (run
+R030).
+
+.. code-block:: text
+
+   SIGNOFF PASS cmp_lane-2.0: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS kotare_cmp-2.0: 31 passed; not applicable: antenna, rebuilt, faults
+
+The whole ``make release``, which signs off the lane and the 1.0 to 1.4
+tops with them, takes about four and a half hours and has not been run to
+its end for 2.0. Until it has, 2.0 is not released.
 
 2. Changes from 1.4
 ===================

@@ -78,6 +78,8 @@ R028   fcf3283  2.0 lane    trial         +52.8 ps     0         +8.7 ps   0    
 R028   fcf3283  2.0 top     trial         +31.8 ps     0         +9.3 ps   0         n/a    hold budgets mended, timing only
 R029   34571b1  2.0 lane    sign-off      +51.8 ps     0         +8.7 ps   0         0      SIGNOFF PASS, recorded, 54.5%
 R029   34571b1  2.0 top     sign-off      +35.1 ps     0         +11.0 ps  0         0      SIGNOFF PASS, recorded, 3 own misses
+R030   25275b0  2.0 lane    release bars  +51.8 ps     0         +8.7 ps   0         0      SIGNOFF PASS --release, same DEF
+R030   25275b0  2.0 top     release bars  +35.1 ps     0         +11.0 ps  0         0      SIGNOFF PASS --release, same DEF
 =====  =======  ==========  ============  ===========  ========  ========  ========  =====  ==============================
 
 2. RTL Freeze
