@@ -203,7 +203,7 @@ SIGNOFF_PARTS := lane-signoff top-signoff check-scan-lane check-scan-top check-x
                  r14-signoff eq-1.4 eq-1.4-demo bench-1.4 bench-1.4-demo bench-1.4-netlist bench-1.4-netlist-demo \
                  formal-1.4 formal-1.4-demo r14-checks \
                  r20-lane-signoff r20-top-signoff eq-2.0 eq-2.0-demo bench-2.0 bench-2.0-demo \
-                 bench-2.0-netlist bench-2.0-netlist-demo formal-2.0 r20-checks report-reset-race-2.0
+                 bench-2.0-netlist bench-2.0-netlist-demo formal-2.0 formal-2.0-demo r20-checks report-reset-race-2.0
 
 signoff: all
 	@failed=""; \

@@ -100,7 +100,9 @@ set_input_delay  {*}$bus -min 0    $ahb_inputs
 set_output_delay {*}$bus -max 1800 $ahb_outputs
 set_output_delay {*}$bus -min 0    $ahb_outputs
 
-# AHB-Lite reset, released synchronously to hclk
+# AHB-Lite reset, released synchronously to hclk. Its assertion may come at
+# any time, so the sign-off configuration lists it as a crossing, and the
+# transfer state that it resets directly makes no request from a split edge.
 set_input_delay  {*}$bus -max 1600 [get_ports hresetn]
 set_input_delay  {*}$bus -min 0    [get_ports hresetn]
 

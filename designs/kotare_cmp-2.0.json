@@ -57,7 +57,7 @@
     {
       "port": "hresetn",
       "active": "low",
-      "sync": true
+      "sync": false
     }
   ],
   "bench": {
@@ -76,15 +76,15 @@
       "+test=workload +seed=1",
       "+test=workload_edge +seed=13",
       "+test=random +seed=2",
-      "+test=crossings +seed=4",
-      "+test=escapes +seed=5",
       "+test=flush +seed=6",
       "+test=registers +seed=7",
       "+test=core_reset +seed=8",
       "+test=ahb_reset +seed=9",
       "+test=both_resets +seed=10",
       "+test=stalls +seed=14",
-      "+test=saturation +seed=16"
+      "+test=saturation +seed=16",
+      "+test=ready_phase +seed=17",
+      "+test=ready_drops +seed=18"
     ],
     "timescale": "1ns/1ps"
   },

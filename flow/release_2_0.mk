@@ -6,13 +6,15 @@
 # Both levels are built from the 1.4 sources, with the 2.0 changes, in
 # folders of their own, by the stage scripts of 1.0 to 1.3 with the
 # settings of flow/config/release-2.0.tcl and the 833.3 ps constraints.
-R20_LANE       := cmp_lane-2.0
-R20_TOP        := kotare_cmp-2.0
-R20_LANE_BUILD := build/$(R20_LANE)
-R20_TOP_BUILD  := build/$(R20_TOP)
-R20_SRC        := $(R20_TOP_BUILD)/src
-R20_PATCHES    := $(R14_PATCHES) $(R20_RTL_PATCHES)
-R20_SETTINGS   := flow/config/release-2.0.tcl flow/config/release-1.3.tcl
+R20_LANE        := cmp_lane-2.0
+R20_TOP         := kotare_cmp-2.0
+R20_LANE_BUILD  := build/$(R20_LANE)
+R20_TOP_BUILD   := build/$(R20_TOP)
+R20_SRC         := $(R20_TOP_BUILD)/src
+R20_RTL_PATCHES := eco/release-2.0-rtl.patch
+R20_TB_PATCHES  := eco/release-2.0-tb.patch
+R20_PATCHES     := $(R14_PATCHES) $(R20_RTL_PATCHES) $(R20_TB_PATCHES)
+R20_SETTINGS    := flow/config/release-2.0.tcl flow/config/release-1.3.tcl
 
 R20_LANE_DESIGN := designs/$(R20_LANE).json
 R20_TOP_DESIGN  := designs/$(R20_TOP).json
@@ -358,6 +360,20 @@ r20-top-signoff: $(R20_TOP_FINAL)/kotare_cmp.def $(R20_TOP_FINAL)/kotare_cmp.gds
 	$(SIGNOFF) run signoff/$(R20_TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 .PHONY: r20-lane-signoff-timing r20-lane-signoff r20-top-signoff-timing r20-top-signoff
+
+# Early sign-off of both levels, as CI runs it: the placed lane, and the
+# synthesized top with the final lane's scan views.
+r20-early-lane: $(R20_LANE_PLACE)/8_placed.def
+	$(SIGNOFF) run signoff/$(R20_LANE).toml -j $(SIGNOFF_JOBS) --early $(R20_LANE_PLACE)/8_placed.def \
+	    --out build/signoff-early-$(R20_LANE)
+
+r20-early-top: $(R20_TOP_NETLIST) $(R20_LANE_SCAN_VIEWS)
+	$(SIGNOFF) run signoff/$(R20_TOP).toml -j $(SIGNOFF_JOBS) --early $(R20_TOP_NETLIST) \
+	    --out build/signoff-early-$(R20_TOP)
+
+r20-early: r20-early-lane r20-early-top
+
+.PHONY: r20-early-lane r20-early-top r20-early
 
 # ----------------------------------------------------------------------------
 # Hand-off

@@ -54,8 +54,9 @@ eq-2.0-demo: $(TECH) $(R20_EQ_LANE)/files.txt $(R20_EQ_TOP)/files.txt
 # Testbench runs on the 2.0 RTL
 # ----------------------------------------------------------------------------
 
-# The runs of both design files, each once, at the 2.0 core period. The
-# saturation run places its counts by RTL name, so every run has BENCH_RTL.
+# The runs of both design files, each once, at the 2.0 core period, and the
+# AHB reset split bench. The saturation run places its counts by RTL name,
+# so every run has BENCH_RTL.
 R20_BENCH_DIR    := $(CHECKS_DIR)/bench-2.0
 R20_PERIOD_NS    := 0.8333
 R20_BENCH_FILES  := $(addprefix $(R20_SRC)/,$(BENCH_FILES))
@@ -97,13 +98,40 @@ define r20_latency
 	    +seed=1 +period_ns=$(R20_PERIOD_NS) +bound=$(2)) || true
 endef
 
+# AHB reset split across the slave's transfer state. The bench deposits into
+# that register by its RTL name, so it runs on the RTL alone and is not in
+# the design file.
+R20_SPLIT_DIR   := $(CHECKS_DIR)/reset-split-2.0
+R20_SPLIT_FILES := $(addprefix $(R20_SRC)/tb/,cmp_model_pkg.sv cmp_bench_pkg.sv ahb_reset_split_tb.sv)
+
+# $(call r20_reset_split,DIR,RTL_FILES) runs the split bench in DIR.
+define r20_reset_split
+	@rm -rf $(1)
+	@mkdir -p $(1)
+	@$(call sim_rtl,$(1),ahb_reset_split_tb,,$(SIM_CELLS), \
+	    $(TOP_MACRO_MODELS) $(2) $(R20_SPLIT_FILES),$(1)/split.log,+seed=1 +period_ns=$(R20_PERIOD_NS)) || true
+endef
+
+# $(call r20_split_verdict,DIR,TARGET) prints the summary and fails unless
+# the run passed.
+r20_split_verdict = grep '^run ahb_reset_split' $(1)/split.log || { tail -n 20 $(1)/split.log; exit 1; }; \
+                    [ "$$(grep -v '^\s*$$' $(1)/split.log | tail -n 1)" = "BENCH PASS" ] \
+                    || { grep -m 5 'BENCH FAIL' $(1)/split.log; echo "$(2): the AHB reset split bench failed"; exit 1; }
+
+bench-2.0-reset-split: $(SIM_CELLS) $(R20_SRC)/applied
+	$(call r20_reset_split,$(R20_SPLIT_DIR),$(R20_TOP_FILES))
+	@$(call r20_split_verdict,$(R20_SPLIT_DIR),bench-2.0-reset-split)
+	@echo "bench-2.0-reset-split: no mix of the transfer state at an AHB reset leaves a second request or an unwritten IDLE_LIMIT"
+
 bench-2.0: $(SIM_CELLS) $(R20_SRC)/applied
 	@$(call r20_run_bench,$(R20_BENCH_DIR),$(R20_TOP_FILES) $(R20_BENCH_FILES),$(R20_BENCH_RUNS),BENCH_RTL)
 	$(call r20_latency,$(R20_LATENCY_DIR),$(R20_LATENCY_BOUND))
 	@grep '^latency at ' $(R20_LATENCY_DIR)/latency.log || { tail -n 20 $(R20_LATENCY_DIR)/latency.log; exit 1; }
 	@[ "$$(grep -v '^\s*$$' $(R20_LATENCY_DIR)/latency.log | tail -n 1)" = "BENCH PASS" ] \
 	    || { echo "bench-2.0: the latency bench failed a bound of $(R20_LATENCY_BOUND) cycles"; exit 1; }
-	@echo "bench-2.0: every run passes on the 2.0 RTL, and latency is within $(R20_LATENCY_BOUND) cycles"
+	$(call r20_reset_split,$(R20_SPLIT_DIR),$(R20_TOP_FILES))
+	@$(call r20_split_verdict,$(R20_SPLIT_DIR),bench-2.0)
+	@echo "bench-2.0: every run passes on the 2.0 RTL, latency is within $(R20_LATENCY_BOUND) cycles, and no split AHB reset leaves a second request"
 
 # ----------------------------------------------------------------------------
 # Faulty designs
@@ -112,7 +140,7 @@ bench-2.0: $(SIM_CELLS) $(R20_SRC)/applied
 # The saturation run fails on each faulty copy of the 2.0 RTL and on the 1.3
 # RTL, with the messages of bench-1.4-demo. The run check fails on the 1.3
 # RTL, whose ID is one revision behind, and the latency bench on a bound of
-# 12 cycles.
+# 12 cycles. The tests that 2.0 adds fail on the 1.4 RTL first.
 R20_BENCH_DEMO     := $(CHECKS_DIR)/bench-2.0-demo
 R20_SATURATION_RUN := +test=saturation +seed=16 +period_ns=$(R20_PERIOD_NS)
 R20_DEMO_RUN       := +test=registers,+seed=7
@@ -131,7 +159,7 @@ define r20_bench_fault
 endef
 
 bench-2.0-demo: $(SIM_CELLS) $(R20_SRC)/applied $(R13_SRC)/applied \
-                $(foreach fault,$(R14_BENCH_FAULTS),tests/cases/$(fault).patch)
+                $(foreach fault,$(R14_BENCH_FAULTS),tests/cases/$(fault).patch) bench-2.0-repairs-demo
 	@rm -rf $(R20_BENCH_DEMO)
 	$(foreach fault,$(R14_BENCH_FAULTS),$(call r20_bench_fault,$(fault),$(R20_SRC)/rtl,tests/cases/$(fault).patch))
 	$(call r20_bench_fault,release-1.3,$(R13_SRC)/rtl,)
@@ -188,7 +216,54 @@ bench-2.0-netlist-demo: $(SIM_CELLS) $(R20_SRC)/applied
 	$(call r14_expect_failure,release-1.3,$(R20_NETLIST_DEMO)/saturation.log,bench-2.0-netlist-demo)
 	@echo "bench-2.0-netlist-demo: the final 1.3 netlist failed the saturation test, as it must"
 
-.PHONY: bench-2.0 bench-2.0-demo bench-2.0-netlist bench-2.0-netlist-demo
+.PHONY: bench-2.0 bench-2.0-reset-split bench-2.0-demo bench-2.0-netlist bench-2.0-netlist-demo
+
+# ----------------------------------------------------------------------------
+# Tests of the 2.0 repairs on the 1.4 RTL
+# ----------------------------------------------------------------------------
+
+# The page stream runs of the design file and the split bench must each fail
+# on the 1.4 RTL, which 2.0 mends, with every message of its fault
+# (messages are separated by |).
+R20_REPAIRS_DEMO  := $(CHECKS_DIR)/bench-2.0-repairs-demo
+R20_REPAIR_RUNS    = $(foreach run,$(R20_TOP_RUNS),$(if $(filter +test=ready_phase% +test=ready_drops%,$(run)),$(run)))
+R20_PRESENT_FILES := $(subst $(R20_SRC)/rtl/,$(R14_SRC)/rtl/,$(R20_TOP_FILES))
+
+R20_REPAIR_SAYS_ready_phase     := beats in the first
+R20_REPAIR_SAYS_ready_drops     := with page_valid low while page_ready was high and pages were waiting
+R20_REPAIR_SAYS_ahb_reset_split := a bridge request followed the fall of hresetn|IDLE_LIMIT reads 00000000 after the AHB reset
+
+# $(call r20_expect_failure,NAME,LOG) passes when LOG ends without a pass
+# and holds each message of NAME.
+define r20_expect_failure
+	@if [ "$$(grep -v '^\s*$$' $(2) 2>/dev/null | tail -n 1)" = "BENCH PASS" ]; then \
+	    echo "bench-2.0-repairs-demo: $(1) passed on the 1.4 RTL"; exit 1; fi
+	@IFS='|' read -ra says <<< '$(R20_REPAIR_SAYS_$(1))'; \
+	for say in "$${says[@]}"; do \
+	    line=$$(grep -m 1 -F -- "$$say" $(2)) \
+	        || { tail -n 5 $(2); echo "bench-2.0-repairs-demo: $(1) failed without '$$say'"; exit 1; }; \
+	    echo "$(1): $${line#BENCH FAIL }"; \
+	done
+endef
+
+bench-2.0-repairs-demo: $(SIM_CELLS) $(R20_SRC)/applied $(R14_SRC)/applied
+	@rm -rf $(R20_REPAIRS_DEMO)
+	@[ $(words $(R20_REPAIR_RUNS)) -eq 2 ] \
+	    || { echo "bench-2.0-repairs-demo: $(R20_TOP_DESIGN) lists '$(R20_REPAIR_RUNS)', not both page stream runs"; exit 1; }
+	@for run in $(R20_REPAIR_RUNS); do \
+	    name=$$(echo $$run | sed 's/^+test=\([a-z_]*\),.*$$/\1/'); dir=$(R20_REPAIRS_DEMO)/$$name; \
+	    mkdir -p $$dir; cp -r tests $$dir/tests; \
+	    $(call sim_rtl,$$dir,kotare_cmp_tb,BENCH_RTL,$(SIM_CELLS), \
+	        $(TOP_MACRO_MODELS) $(R20_PRESENT_FILES) $(R20_BENCH_FILES),$$dir/$$name.log, \
+	        $$(echo $$run | tr ',' ' ') +period_ns=$(R20_PERIOD_NS)) || true; \
+	done
+	$(call r20_expect_failure,ready_phase,$(R20_REPAIRS_DEMO)/ready_phase/ready_phase.log)
+	$(call r20_expect_failure,ready_drops,$(R20_REPAIRS_DEMO)/ready_drops/ready_drops.log)
+	$(call r20_reset_split,$(R20_REPAIRS_DEMO)/ahb_reset_split,$(R20_PRESENT_FILES))
+	$(call r20_expect_failure,ahb_reset_split,$(R20_REPAIRS_DEMO)/ahb_reset_split/split.log)
+	@echo "bench-2.0-repairs-demo: each new test failed on the 1.4 RTL with its own message, as it must"
+
+.PHONY: bench-2.0-repairs-demo
 
 # ----------------------------------------------------------------------------
 # Reset race at the register bridge
@@ -223,10 +298,12 @@ report-reset-race-2.0: $(TECH)
 # Formal properties on the 2.0 RTL
 # ----------------------------------------------------------------------------
 
-# Every proof of 1.0 and 1.4, with its RTL files taken from the 2.0 copy.
-# Each proof's file list must name the copy, or the target fails.
+# Every proof of 1.0 and 1.4, and the 2.0 proof of the AHB slave's split
+# reset edge, with its RTL files taken from the 2.0 copy. Each proof's file
+# list must name the copy, or the target fails.
 R20_FORMAL_DIR    := $(FORMAL_DIR)/release-2.0
-R20_FORMAL_PROOFS := $(FORMAL_PROOFS) $(R14_FORMAL_PROOF)
+R20_SPLIT_PROOF   := ahb_reset_split
+R20_FORMAL_PROOFS := $(FORMAL_PROOFS) $(R14_FORMAL_PROOF) $(R20_SPLIT_PROOF)
 
 formal-2.0: $(R20_SRC)/applied
 	@rm -rf $(R20_FORMAL_DIR)
@@ -242,3 +319,22 @@ formal-2.0: $(R20_SRC)/applied
 	done; exit $$failed
 
 .PHONY: formal-2.0
+
+# The split-edge proof fails on the 1.4 slave, whose WAIT code holds every
+# bit of SEND, at its no_split_send assertion.
+R20_SPLIT_DEMO := $(FORMAL_DIR)/release-2.0-demo
+
+formal-2.0-demo: $(R14_SRC)/applied
+	@rm -rf $(R20_SPLIT_DEMO)
+	@mkdir -p $(R20_SPLIT_DEMO)
+	sed 's#^$(R20_SRC)/rtl/#$(R14_SRC)/rtl/#' tests/formal/$(R20_SPLIT_PROOF).sby > $(R20_SPLIT_DEMO)/proof.sby
+	@grep -q '^$(R14_SRC)/rtl/cmp_ahb_slave.sv' $(R20_SPLIT_DEMO)/proof.sby \
+	    || { echo "formal-2.0-demo: the proof does not read the 1.4 slave"; exit 1; }
+	@sby -f -d $(R20_SPLIT_DEMO)/proof $(R20_SPLIT_DEMO)/proof.sby > $(R20_SPLIT_DEMO)/proof.log 2>&1 || true
+	@if grep -q 'DONE (PASS' $(R20_SPLIT_DEMO)/proof.log; then \
+	    echo "formal-2.0-demo: the split-edge proof passed on the 1.4 slave"; exit 1; fi
+	@grep -m 1 'failed assertion .*no_split_send' $(R20_SPLIT_DEMO)/proof.log \
+	    || { tail -n 8 $(R20_SPLIT_DEMO)/proof.log; echo "formal-2.0-demo: the proof ended without a split-edge failure"; exit 1; }
+	@echo "formal-2.0-demo: the split-edge proof fails on the 1.4 slave, as it must"
+
+.PHONY: formal-2.0-demo

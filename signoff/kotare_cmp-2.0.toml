@@ -92,6 +92,17 @@ reason = "the core reset port enters its two-stage synchronizer in clk"
 
 [[crossing]]
 scheme = "reset"
+from   = ["hresetn"]
+to     = ["u_ahb_reset_sync.stage1"]
+reason = "the AHB reset port enters its two-stage synchronizer in hclk"
+
+[[crossing]]
+scheme = "other"
+from   = ["hresetn"]
+reason = "the assertion resets the AHB slave's transfer state and local write straight from the pin, so that a transfer in the first cycle after the release is taken; no mix of a next state and the reset state is SEND unless SEND is the next state (formal-2.0), and the pin drives hreadyout and hresp"
+
+[[crossing]]
+scheme = "reset"
 from   = ["u_ahb_reset_sync.rst_out", "u_core_reset_sync.rst_out"]
 reason = "each domain's synchronized reset resets the other side of the bridge through a two-stage synchronizer"
 

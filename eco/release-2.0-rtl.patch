@@ -1,0 +1,109 @@
+--- a/rtl/cmp_ahb_slave.sv
++++ b/rtl/cmp_ahb_slave.sv
+@@ -37,13 +37,17 @@
+     localparam logic [9:0] SCRATCH = 10'h001;
+     localparam logic [9:0] BRIDGE  = 10'h002;
+ 
++    // hresetn resets the transfer state straight from the pin, and its
++    // assertion is asynchronous, so at that edge each bit may take either its
++    // reset value or its next value. SEND is the one code with bits 2 and 1
++    // both set, so no such mix makes a request unless SEND was the next state.
+     typedef enum logic [2:0] {
+-        READY,
+-        ERROR_FIRST,
+-        ERROR_SECOND,
+-        HOLD,
+-        SEND,
+-        WAIT
++        READY        = 3'b000,
++        ERROR_FIRST  = 3'b001,
++        ERROR_SECOND = 3'b010,
++        HOLD         = 3'b011,
++        WAIT         = 3'b101,
++        SEND         = 3'b110
+     } state_t;
+ 
+     state_t state;
+--- a/rtl/cmp_page_reader.sv
++++ b/rtl/cmp_page_reader.sv
+@@ -15,6 +15,7 @@
+     input  logic         queue_valid,
+     input  logic [7:0]   queue_page,
+     output logic         read_issue,
++    output logic         read_commit,
+ 
+     input  logic [63:0]  bank_rdata [BANKS],
+ 
+@@ -34,23 +35,33 @@
+     // ------------------------------------------------------------------------
+     // Read issue
+     // ------------------------------------------------------------------------
+-    // Two page registers hold four beats. A page is read only into an empty
+-    // register. Its data can then be taken in the cycle after the read,
+-    // whatever page_ready does.
++    // Two page registers hold four beats. A read is issued on a read slot
++    // when the register that it fills is empty, or when that register is
++    // offering its beat 1. The read commits, and takes the page from the
++    // queue, if the register is empty or beat 1 is accepted in that cycle.
++    // A read that does not commit leaves the page at the head of the queue,
++    // and its data, which would come in the next cycle, is not taken. The
++    // banks' enables therefore never depend on page_ready, which reaches
++    // only the commit.
+     logic       slot_full [SLOTS];
+     logic       fill_slot;
+     logic       send_slot;
+     logic       send_beat;
+     logic       read_pending;
+     logic [7:0] read_index;
++    logic       fill_empty;
++    logic       fill_leaving;
+ 
+-    assign read_issue = read_slot && queue_valid && !slot_full[fill_slot];
++    assign fill_empty   = !slot_full[fill_slot];
++    assign fill_leaving = slot_full[fill_slot] && send_slot == fill_slot && send_beat;
++    assign read_issue   = read_slot && queue_valid && (fill_empty || fill_leaving);
++    assign read_commit  = read_slot && queue_valid && (fill_empty || (fill_leaving && page_ready));
+ 
+     always_ff @(posedge clk) begin
+         if (reset) begin
+             read_pending <= 1'b0;
+         end else begin
+-            read_pending <= read_issue;
++            read_pending <= read_commit;
+         end
+     end
+ 
+@@ -162,5 +173,6 @@
+     end
+ 
+     capture_into_empty: assert property (@(posedge clk) disable iff (reset) read_pending |-> !slot_full[fill_slot]);
++    commit_is_issued:   assert property (@(posedge clk) disable iff (reset) read_commit |-> read_issue);
+ 
+ endmodule
+--- a/rtl/kotare_cmp.sv
++++ b/rtl/kotare_cmp.sv
+@@ -237,6 +237,7 @@
+     logic [7:0]  closed_page;
+     logic        read_slot;
+     logic        read_issue;
++    logic        read_commit;
+     logic        queue_valid;
+     logic [7:0]  queue_page;
+     logic        bank_en      [BANKS];
+@@ -304,7 +305,7 @@
+         .push_page  (closed_page),
+         .head_valid (queue_valid),
+         .head_page  (queue_page),
+-        .pop        (read_issue)
++        .pop        (read_commit)
+     );
+ 
+     // ------------------------------------------------------------------------
+@@ -318,6 +319,7 @@
+         .queue_valid (queue_valid),
+         .queue_page  (queue_page),
+         .read_issue  (read_issue),
++        .read_commit (read_commit),
+         .bank_rdata  (bank_rdata),
+         .page_valid  (page_valid),
+         .page_ready  (page_ready),
