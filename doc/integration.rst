@@ -42,9 +42,12 @@ the final layout with ``make pin-table``.
 2.1 Clocks
 ----------
 
-``clk`` runs at 1.0 GHz and ``hclk`` at 250 MHz, with no phase relation.
-Both run at 100 MHz in scan shift. Each clock port is taken as driven by a
-BUFx2_ASAP7_75t_R.
+``clk`` runs at 1.0 GHz (1.2 GHz in release 2.0) and ``hclk`` at 250 MHz,
+with no phase relation. The chip may run ``clk`` slower than its rating and
+``hclk`` slower than 250 MHz only while ``clk`` stays at least four times as
+fast as ``hclk``, the range that the Kotare-CMP Interface Specification,
+section 2.1, allows. Both run at 100 MHz in scan shift. Each clock port is
+taken as driven by a BUFx2_ASAP7_75t_R.
 
 2.2 Clock Insertion Delay
 -------------------------
@@ -80,24 +83,28 @@ block's port registers, so the budgets hold as stated.
 ----------
 
 Both resets are active low, and every register is reset synchronously, so
-both clocks must run while either reset is asserted. The resets need no
-order. They may be asserted and released in either order and may overlap
-in any way (Kotare-CMP Interface Specification, section 9.3). Their lengths
-and releases are given in the following table.
+both clocks must run while either reset is asserted. ``hclk`` may be stopped
+between transfers while neither reset is asserted. The core domain keeps
+compressing. The resets need no order. They may be asserted and released in
+either order and may overlap in any way (Kotare-CMP Interface
+Specification, section 9.3). Their lengths and releases are given in the
+following table.
 
 ===========  =================  ===================================  =================
 Reset        Minimum length     Assertion and release                Longest path
 ===========  =================  ===================================  =================
-``rst_n``    32 ``clk`` cycles  Any time, both edges synchronized    12 ``clk`` cycles
+``rst_n``    32 ``clk`` and     Any time, both edges synchronized    3 ``hclk`` cycles
+             6 ``hclk`` cycles
 ``hresetn``  8 ``hclk`` cycles  Any time, released synchronously to  3 ``hclk`` cycles
                                 ``hclk`` as AHB-Lite requires
 ===========  =================  ===================================  =================
 
-The minimum lengths are those of the interface specification, section 9.
-The last column is the longest path that each reset must clear, derived in
-the design specification, section 5.2, and both minimums hold a margin
-over it for the phase of the other clock. Each reset reaches the design in
-the following order.
+The minimum lengths are those of the interface specification, section 9,
+and hold over the whole range of clock frequencies that it allows. The last
+column is the longest path that each reset must clear, derived in the
+design specification, section 5.2 (12 ``clk`` cycles at 1.0 GHz for
+``rst_n``), and both minimums hold a margin over it for the phase of the
+other clock. Each reset reaches the design in the following order.
 
 ======================================  ========  =====================================
 Stage                                   Clock     Effect
@@ -111,10 +118,11 @@ AHB reset into ``u_bridge_core``        ``clk``   Two stages, then the core side
                                                   bridge returns to idle
 ======================================  ========  =====================================
 
-``inN_ready`` and ``page_valid`` are low from the eighth ``clk`` cycle after
-``rst_n`` falls, and the AHB slave's address capture, ``hreadyout`` and
-``hresp`` follow ``hresetn`` directly. The behaviour of each reset is given
-in the interface specification, section 9.
+``inN_ready`` and ``page_valid`` go low after ``rst_n`` falls within the
+number of ``clk`` edges that the interface specification, section 9.1,
+gives, and the AHB slave's address capture, ``hreadyout`` and ``hresp``
+follow ``hresetn`` directly. The behaviour of each reset is given in the
+interface specification, section 9.
 
 3. Timing Budgets
 =================
@@ -493,11 +501,34 @@ via layers alone.
 ===============
 
 Release 2.0 is the 1.2 GHz grade of 1.4, with both levels laid out again.
-Its function, register map (ID 0x4B430003), pins, pin table and outline
-are 1.4's, so the chip places it where 1.4 stands, as section 1 and the
-1.3 pin table give, and it behaves the same at every port cycle for cycle.
-Its views are in ``build/handoff/kotare_cmp-2.0``: the top's and the
-2.0 lane's GDS, netlist, SPEF, LEF and Liberty at SS, TT and FF, both
+Its register map (ID 0x4B430003), pins, pin table and outline are 1.4's,
+so the chip places it where 1.4 stands, as section 1 and the 1.3 pin table
+give. Every port behaves as on 1.4 except in the two ways below.
+
+- Page stream. In releases 1.0 to 1.4 a page register is read into only
+  when it is empty, from the cycle after its beat 1 is accepted, and reads
+  go out on even cycles only. After ``page_ready`` rises with pages
+  waiting, ``page_valid`` is therefore low for one cycle if beat 1 of the
+  first page sent is accepted in an even cycle of the bank schedule. In 2.0
+  a read also goes into the register that offers beat 1, and commits if
+  that beat is accepted in the same cycle. With n pages waiting and
+  ``page_ready`` high, 2n beats are then sent in 2n cycles, whatever the
+  cycle in which ``page_ready`` rose. The pages, their order and their
+  content are those of 1.4. While ``page_ready`` stays low with beat 1 on
+  offer and another page waiting, the reader repeats that read on every
+  even cycle, so the lanes write in odd cycles alone (Kotare-CMP Interface
+  Specification, section 5.4).
+- Assertion of ``hresetn``. In releases 1.0 to 1.4 an assertion within
+  the setup window of an ``hclk`` edge during a core-domain write can leave
+  the AHB slave's transfer state at SEND, the state that makes a bridge
+  request, and so make a second core-domain write of whatever ``hwdata``
+  then holds. In 2.0 SEND is the one state code with bits 2 and 1 both set,
+  so no mix of a next state and the reset state is SEND unless SEND was the
+  next state, and otherwise no request follows the assertion.
+
+The Kotare-CMP Interface Specification, sections 5.4 and 9.2, states both
+behaviours. Its views are in ``build/handoff/kotare_cmp-2.0``: the top's
+and the 2.0 lane's GDS, netlist, SPEF, LEF and Liberty at SS, TT and FF, both
 modes' constraints, the spare table and the pin comparison. The following
 table gives what the chip changes for the grade, from run R029.
 
@@ -520,7 +551,9 @@ Reset race                        The core reset reaches the AHB side 523.5 ps a
                                   acknowledge at SS and 665.1 ps at FF (1.4: 862.1 ps at SS)
 ================================  ==========================================================
 
-The hclk and shift clocks, the scan chains and the tester's sequence of
-section 10.2, the test time of 999 shift cycles, the supply connection and
-the spare clusters are those of 1.3. Latency is at most 17 ``clk`` cycles
-uncontended, as on 1.4, so it is 14.2 ns at 1.2 GHz.
+The hclk and shift clocks, the tester's sequence of section 10.2, the
+supply connection and the spare clusters are those of 1.3. The 2.0 page
+reader has 263 more flip-flops than 1.4's, all in the top's ``clk`` domain,
+so the lengths of chains 16 to 18 and 20 to 23 and the test time are those
+of the 2.0 final netlist and not 1.3's. Latency is at most 17 ``clk``
+cycles uncontended, as on 1.4, so it is 14.2 ns at 1.2 GHz.

@@ -33,14 +33,14 @@ The top level ``kotare_cmp`` has the following ports. N runs from 0 to 3.
 =====================  =====  ======  =====  ===============================================
 Port                   Dir    Width   Clock  Description
 =====================  =====  ======  =====  ===============================================
-``clk``                in     1       n/a    Core clock, 1.0 GHz
+``clk``                in     1       n/a    Core clock, 1.0 GHz, 1.2 GHz in release 2.0
 ``rst_n``              in     1       async  Core reset, active low
 ``inN_valid``          in     1       clk    Input stream N beat valid
 ``inN_ready``          out    1       clk    Input stream N ready, a register output
 ``inN_data``           in     128     clk    Slot 0 object in [63:0], slot 1 in [127:64]
 ``inN_keep``           in     2       clk    Slot valid mask, bit s for slot s
 ``inN_start``          in     1       clk    First beat of a crossing
-``inN_crossing``       in     12      clk    Crossing number, on every beat
+``inN_crossing``       in     12      clk    Crossing number, read on start beats
 ``page_valid``         out    1       clk    Page beat valid
 ``page_ready``         in     1       clk    Page beat ready
 ``page_data``          out    256     clk    Page beat
@@ -54,6 +54,14 @@ Port                   Dir    Width   Clock  Description
 ``scan_out``           out    24      n/a    Scan chain outputs, low in the RTL, 20 bits before
                                              release 1.2
 =====================  =====  ======  =====  ===============================================
+
+In functional mode ``clk`` runs at no more than its rated frequency, 1.0 GHz
+in releases 1.0 to 1.4 and 1.2 GHz in release 2.0, and ``hclk`` at no more
+than 250 MHz. ``clk`` must also run at least four times as fast as ``hclk``.
+The rated clocks give ratios of 4 and 4.8. Every bound in this document
+holds over this whole range, and section 9 gives the reset lengths in
+cycles of both clocks where both matter. Other frequencies are not
+supported.
 
 2.2 Lane partition
 ------------------
@@ -98,9 +106,10 @@ of even rank and slot 1 the next one.
 ``inN_keep`` must be 11 on every beat of a crossing but the last, which may be
 11, 01 or 00. A beat that carries ``inN_start`` may also have ``inN_keep`` 00,
 and then carries only the crossing marker. The value 10 is not allowed. A beat
-with ``inN_keep`` 00 and ``inN_start`` low is accepted and produces no bits.
-Beats that break these rules are accepted and never stall the stream, but the
-coded stream that they give is not defined.
+with ``inN_keep`` 00 and ``inN_start`` low may come anywhere, produces no
+bits, and is left out when the rule above is applied. Beats that break these
+rules are accepted and never stall the stream, but the coded stream that they
+give is not defined.
 
 ``inN_crossing`` is read only on start beats. Gaps and wraps in the crossing
 number do not change the coding.
@@ -257,7 +266,8 @@ A lane closes its open page in three cases:
 
 - the page is full (448 payload bits),
 - a flush request for the lane takes effect (CTRL.FLUSH, section 8),
-- no beat of the lane has arrived for IDLE_LIMIT cycles (section 8).
+- no beat of the lane has reached the packing stage for IDLE_LIMIT cycles
+  (section 8).
 
 A flush or idle close takes effect between two beats, at the stage where the
 lane packs codes, and closes the page only if it holds at least one stream
@@ -267,7 +277,9 @@ around a flush request fall before the close is not specified. The idle
 time counts cycles in which no beat reaches that stage (a beat held there by
 backpressure is not idle), and restarts at each beat, including a beat with
 no bits. The close happens after exactly IDLE_LIMIT such cycles. It never
-closes an empty page, and it happens once for each pause. A flush request
+closes an empty page, and it happens once for each pause. A new IDLE_LIMIT
+applies to the pause in progress, counted from its start, so a limit below
+the length of the pause so far closes the page at once. A flush request
 takes priority over an idle close in the same cycle, and a close in the
 same cycle as a beat acts before that beat.
 
@@ -283,11 +295,26 @@ is low.
 
 Pages are sent in the order in which they were closed. The pages of one lane
 are therefore sent in sequence order, and pages of different lanes may
-interleave only at page boundaries. While ``page_ready`` stays high and pages
-are waiting, one beat is sent every cycle.
+interleave only at page boundaries.
 
-The block holds at most 256 pages. While it is full, the lanes hold their
-input streams by ``inN_ready``, and no bit is lost.
+In release 2.0, while ``page_ready`` stays high with n pages waiting, their 2n
+beats are sent in 2n cycles, whatever the cycle in which ``page_ready`` rose.
+In releases 1.0 to 1.4 a page register takes the next read only from the cycle
+after its beat 1 is accepted, and reads use even cycles (section 7). After
+``page_ready`` rises with pages waiting, ``page_valid`` is therefore low for
+one cycle if beat 1 of the first page sent is accepted in an even cycle, and
+one beat is sent every cycle from then on. The pages, their order and their
+content are the same in every release.
+
+The block holds at most 256 pages. Backpressure on ``page_ready`` holds the
+input streams only once no free page is left (FREE_PAGES 0), with one
+exception in release 2.0: while ``page_ready`` stays low with beat 1 of a
+page on offer and another page waiting, the even cycles of the bank
+schedule go to the page reader (section 7), and the lanes write in their
+odd cycles alone, 64 bits a cycle each. A lane whose stream then codes to
+more than that, a stream at full rate that compresses worse than 2:1, is
+held by ``inN_ready`` before the block is full. While the block is full, the
+lanes hold their input streams by ``inN_ready``, and no bit is lost.
 
 6. Lane Link
 ============
@@ -326,13 +353,17 @@ page occupies one address in all eight banks, word w in bank w. Bank pair p
 is banks 2p and 2p + 1, and pair position p of a page is written to bank
 pair p.
 
-Bank access follows a fixed schedule. On even cycles the page reader may read
-one whole page. On odd cycle 2j + 1 lane L owns bank pair (L + j) mod 4. A
-slot whose owner has no pair for that bank pair, and an even cycle with no
-page to read, go to another lane whose oldest pair is for that bank pair, in
-rotating priority. A lane's pairs are written strictly in the order that the
-lane sent them, so a later send at the same position always overwrites an
-earlier one.
+Bank access follows a fixed schedule. Its cycles are counted from the end of
+the core reset, and the first cycle after the reset is cycle 0. On even cycles
+the page reader may read one whole page. In release 2.0 it may also read a
+page into the register that offers beat 1 of another page, and keeps the read
+only if that beat is accepted in the same cycle; a read that is not kept still
+takes its even cycle, and the page stays at the head of the queue. On odd
+cycle 2j + 1 lane L owns bank pair (L + j) mod 4. A slot whose owner has no
+pair for that bank pair, and an even cycle with no page to read, go to another
+lane whose oldest pair is for that bank pair, in rotating priority. A lane's
+pairs are written strictly in the order that the lane sent them, so a later
+send at the same position always overwrites an earlier one.
 
 A page is closed when its closing pair is written, and its index then joins
 the queue of pages to be sent. The header is written with the closing pair,
@@ -377,12 +408,23 @@ than 010 gets the ERROR response and has no effect. ``haddr[1:0]``,
 ``hburst`` and ``hprot`` are ignored, so bursts act as single transfers.
 
 Addresses 0x000 to 0x0FF are in the ``hclk`` domain and complete with no wait
-state. Addresses 0x100 to 0xFFF are in the ``clk`` domain and are carried by
-the register bridge. Their transfers have wait states (``hreadyout`` low)
-while the bridge crosses, and then end with OKAY, or with ERROR when the core
-domain is in reset (section 9). An unmapped address reads zero, ignores
-writes and ends with OKAY (after the bridge's wait states, above 0x0FF).
-ERROR is the usual two-cycle response.
+state, except as section 9.2 gives after ``hresetn``. Addresses 0x100 to
+0xFFF are in the ``clk`` domain and are carried by the register bridge.
+Their transfers have at most five wait states (``hreadyout`` low) while the
+bridge crosses, and then end with OKAY, or with ERROR when the core domain
+is in reset (section 9). An unmapped address reads zero, ignores writes and
+ends with OKAY (after the bridge's wait states, above 0x0FF). ERROR is the
+usual two-cycle response.
+
+The bound of five follows from the bridge's two synchronizers. The request
+leaves the slave at the first ``hclk`` edge after the address phase, and the
+core side takes it, performs the access and returns the acknowledge within
+6 ``clk`` cycles, crossing delays included, which is at most 1.5 ``hclk``
+cycles at a ratio of 4 or more. The acknowledge is therefore sampled cleanly
+by the third ``hclk`` edge after the address phase, leaves its second stage
+at the fourth, and ``hreadyout`` is high again from the fifth. A core reset
+that stops the acknowledge is seen by the slave no later, so the ERROR
+response also starts by the fifth edge.
 
 8.2 Register map
 ----------------
@@ -415,13 +457,19 @@ Offset  Name            Access  Reset       Description
 0x120   LANE1_OBJECTS   RO      0x00000000  Lanes 1 to 3 follow at a stride of 0x10
 ======  ==============  ======  ==========  ===================================================
 
-The lane counters are read through two register stages, so they lag the
-stream by a few cycles. LANEn_BITS counts markers and object codes, and no
-padding. QUEUED_PAGES counts closed pages that have not been freed, including
-a page that is being sent. FREE_PAGES counts pages that are neither queued
-nor held by a lane. Each lane holds its open page and one prepared page, so
-FREE_PAGES reads 248 at rest. STATUS and PAGES_SENT lag their events by one
-or two cycles.
+A read of a ``clk``-domain register takes the whole 32-bit value at one
+``clk`` edge m, between the transfer's address phase and its response. The
+lane counters are read through two register stages, so they lag the stream by
+at most 10 ``clk`` cycles from the beat's acceptance. A beat accepted at edge
+e passes stages 0 to 7 at edges e to e + 7, is counted in the lane at e + 8
+and in the top's copy at e + 9, so a value taken at edge m counts every beat
+accepted at or before edge m - 10. A beat that backpressure holds in the lane
+(section 10) is counted later by the cycles for which it is held. LANEn_BITS
+counts markers and object codes, and no padding. QUEUED_PAGES counts closed
+pages that have not been freed, including a page that is being sent.
+FREE_PAGES counts pages that are neither queued nor held by a lane. Each lane
+holds its open page and one prepared page, so FREE_PAGES reads 248 at rest.
+STATUS and PAGES_SENT lag their events by one or two cycles.
 
 LANEn_STALLS (from release 1.1) counts how long the link receiver of lane N
 was held off: each rising edge of ``clk`` at which ``inN_valid`` is high and
@@ -433,10 +481,8 @@ At 1 GHz a counter that stalls on every edge reaches the limit after about
 4.3 s. The counters are in the ``clk`` domain and are read through the
 register bridge like the lane counters. They behave as follows.
 
-- Lag: the core side of the bridge takes the whole 32-bit value at one
-  ``clk`` edge m, between the transfer's address phase and its response, and
-  that value holds the stall edges up to m - 2. A read never returns a mix of
-  two counts.
+- Lag: the value taken at edge m holds the stall edges up to m - 2. A read
+  never returns a mix of two counts.
 - Core reset: the counters are cleared by the core reset. Let r be the first
   rising edge of ``clk`` at which ``rst_n`` is high and meets the setup time.
   Edges r and r + 1 never count, although ``inN_ready`` is low at them. From
@@ -459,7 +505,8 @@ more. Releases 1.2 and 1.3 change no register, so they keep revision 2.
 
 Core-domain registers occupy 0x100 to 0x1FF. The gaps between them and every
 address from 0x200 up read zero. Writes to read-only registers are ignored
-and end with OKAY. Bits 31:16 of IDLE_LIMIT are ignored and read zero.
+and end with OKAY. Bits that no field names read zero, and writes to them
+are ignored.
 
 9. Resets
 =========
@@ -468,13 +515,25 @@ and end with OKAY. Bits 31:16 of IDLE_LIMIT are ignored and read zero.
 --------------
 
 ``rst_n`` may be asserted and released at any time. It must stay low for at
-least 32 ``clk`` cycles. Within that time every register of the ``clk``
-domain is reset, including the core side of the register bridge, and the
-AHB side learns of the reset.
+least 32 ``clk`` cycles and at least 6 ``hclk`` cycles. At the rated clocks
+32 ``clk`` cycles are 8 ``hclk`` cycles at 1.0 GHz and 6.7 at 1.2 GHz, so
+the first rule implies the second, which governs only with a slower
+``hclk``. Within that time every register of the ``clk`` domain is reset,
+including the core side of the register bridge, and the AHB side learns of
+the reset and clears its request to the core side before the core side
+leaves reset.
 
-``inN_ready`` and ``page_valid`` are low from the eighth ``clk`` cycle after
-``rst_n`` falls. The AHB side sees the core reset at most four ``hclk``
-cycles after ``rst_n`` falls. While the core domain is in reset:
+``inN_ready`` and ``page_valid`` are low at every rising edge of ``clk`` from
+the eighth after ``rst_n`` falls. The AHB side sees the core reset at most
+four ``hclk`` cycles after ``rst_n`` falls, and sees its end at most four
+``hclk`` cycles after ``rst_n`` rises. In each case the change passes the
+two ``clk`` stages of the core reset synchronizer and reaches the AHB side
+within one ``hclk`` cycle at a ratio of 4 or more, is sampled cleanly
+within one more, and leaves the second ``hclk`` stage one cycle later, at
+the fourth rising edge of ``hclk`` at the latest. The AHB side then clears
+its request at the fifth edge, and the minimum of 6 ``hclk`` cycles keeps
+the core side in reset until that has reached it. While the core domain is
+in reset:
 
 - ``inN_ready`` and ``page_valid`` are low, so no beat is accepted or sent,
 - every page, pair and coding state is discarded, the free list is full, and
@@ -489,8 +548,11 @@ the reset. A read that the core has completed before the reset returns its
 true value with OKAY, or ERROR, never another value with OKAY.
 
 After ``rst_n`` rises, the input streams become ready within 8 cycles. A
-beat offered in the first cycle after the release waits for ``inN_ready``. The first core-domain transfer that starts after the AHB side
-has seen the end of the reset completes normally.
+beat offered in the first cycle after the release waits for ``inN_ready``.
+BRIDGE.CORE_RESET reads 0 in every transfer whose address phase is at or after
+the fourth rising edge of ``hclk`` after ``rst_n`` rises, and the first
+core-domain transfer whose address phase comes after the AHB side has seen the
+end of the reset completes normally.
 
 9.2 AHB reset
 -------------
@@ -499,14 +561,25 @@ has seen the end of the reset completes normally.
 as AHB-Lite requires. It must stay low for at least 8 ``hclk`` cycles. While
 it is low, ``hreadyout`` is high and ``hresp`` is low, SCRATCH returns to zero,
 and both sides of the register bridge return to idle. A transfer in progress
-is abandoned. The core domain keeps its configuration and keeps compressing,
-and no page is lost.
+is abandoned. A core-domain write that it abandons may or may not take
+effect, with the data that was written. The core domain keeps its
+configuration and keeps compressing, and no page is lost.
 
-A transfer whose address phase comes in the first ``hclk`` cycle after
-``hresetn`` rises is captured. It is held with ``hreadyout`` low until the
-slave's own synchronized reset has ended, at most four ``hclk`` cycles after
-the release, and then completes normally. ``hreadyout`` and ``hresp`` follow
-``hresetn`` in the same cycle that it falls.
+In releases 1.0 to 1.4 an assertion of ``hresetn`` within the setup and hold
+window of an ``hclk`` edge while a core-domain write waits on the bridge can
+also make a second core-domain write, of the value then on ``hwdata``. In
+release 2.0 such an assertion makes a request only when it falls at the edge
+that starts the transfer's own request, so an abandoned write is made at
+most once.
+
+The slave's own synchronized reset ends two ``hclk`` cycles after
+``hresetn`` rises, at the second rising edge of ``hclk`` at which
+``hresetn`` is high. A transfer whose address phase comes before the
+synchronized reset has ended, at either of those two edges, is captured,
+held with ``hreadyout`` low until then, and then completes normally. The hold
+adds two wait states to a transfer taken at the first edge and one to a
+transfer taken at the second. ``hreadyout`` and ``hresp`` follow ``hresetn``
+in the same cycle that it falls.
 
 9.3 Both resets
 ---------------
@@ -515,20 +588,36 @@ The two resets may overlap in any way. Each still obeys its own minimum
 length, and the state after both have ended is the reset state of the whole
 block.
 
+While ``hresetn`` is asserted the AHB side does not follow the core reset.
+When ``hresetn`` is released while the core domain is in reset, the AHB side
+sees the core reset again from the fourth rising edge of ``hclk`` after
+``hresetn`` rises. A transfer taken before then reads BRIDGE.CORE_RESET as 0,
+and a core-domain transfer is sent across the bridge. It ends with ERROR if
+the core reset is seen at that edge. A write that ends so has no effect, or
+takes effect once or twice with the data that was written if the core reset
+ends while its request is crossing.
+
 10. Performance
 ===============
 
 Each lane accepts one beat a cycle while its coded stream keeps up. With
-all four streams at full rate, crossings of 48 objects back to back, a stream
-that compresses 5:2 or better, and ``page_ready`` high, the block accepts 8
-objects a cycle with no stall. Otherwise the lanes stall by ``inN_ready``, and
-no object is lost or repeated.
+all four streams at full rate, crossings of 48 objects back to back, each
+stream compressing 5:2 or better over its whole length, with statistics
+that do not change along it, and ``page_ready`` high, the block accepts 8
+objects a cycle with no stall. Otherwise the lanes stall by ``inN_ready``,
+and no object is lost or repeated.
 
 When no other lane is writing, the last bit of an object accepted in cycle 0
-is written into a bank by cycle 20. With all four lanes at full rate, each
-lane writes a pair only in a slot that it owns or that is free, so a pair can
-wait up to three owned slots for its bank pair, and the bound does not
-apply.
+is written into a bank by cycle 20. A page filled by a beat accepted in
+cycle 0 is offered on ``page_data`` by cycle 26 when no other lane writes
+and no page waits ahead of it, in every release. Its closing pair is written
+by cycle 20, and the page joins the ready queue in cycle 21, heads it in
+cycle 23, is read in cycle 23 or 24 because reads use even cycles, and shows
+on ``page_data`` two cycles after the read.
+
+With all four lanes at full rate, each lane writes a pair only in a slot
+that it owns or that is free, so a pair can wait up to three owned slots for
+its bank pair, and neither bound applies.
 
 11. Scan
 ========

@@ -130,3 +130,26 @@ These are new.
 beside 1.0's: GDS, routed netlist, SPEF, functional and shift SDC, LEF
 abstract and Liberty views at SS, TT and FF. The lane's views are 1.0's.
 The integration notes, section 8, give what changes for the chip.
+
+7. Known Faults
+===============
+
+Two faults of this release are mended in release 2.0. This release keeps
+its layout and has both:
+
+- **Empty cycle on the page stream.** A page register is free for a read
+  only from the cycle after its second beat is accepted, and reads go out
+  on even cycles only. In one phase of the bank schedule the stream then has
+  one cycle with ``page_valid`` low after ``page_ready`` rises with pages
+  waiting, against the Kotare-CMP Interface Specification, section 5.4. A
+  saturated stream loses one cycle at every rise of ``page_ready`` after a
+  drop of one or three cycles. No page is lost or reordered, and a DMA that
+  keeps ``page_ready`` high loses nothing.
+- **Second bridged write after an AHB reset.** The AHB slave's transfer
+  state is reset straight from ``hresetn``. An assertion inside the setup
+  window of the edge at which a bridged write goes from SEND to WAIT, or of
+  any edge in WAIT, can leave the state at SEND, and the bridge then makes a
+  second write of whatever ``hwdata`` holds. A write of 0 to IDLE_LIMIT
+  turns idle closes off, and a stray CTRL write flushes lanes. The core
+  keeps either value through ``hresetn``. The fall must come within tens of
+  picoseconds of an edge during a bridged write.

@@ -120,11 +120,33 @@ its pairs 0 to 3 in consecutive owned slots.
 
 The free list is a 256-bit map with a two-level search, 16 groups of 16
 pages, which keeps one free page prepared for each lane. The ready queue is a
-first-in first-out list of 256 page indices in flip-flops. The page reader
-reads a page on an even cycle only when its four-beat output store holds at
-most two beats, because the banks' read data lasts only until the next odd
-cycle writes. It captures the data in the cycle after the read, so the page
-stream can send one beat every cycle.
+first-in first-out list of 256 page indices in flip-flops.
+
+The page reader holds two 512-bit page registers, four beats in all, and
+reads a page on an even cycle only, because the banks' read data lasts only
+until the next odd cycle writes. It captures the data in the cycle after the
+read, and the page shows on ``page_data`` two cycles after the read. A read
+goes into the register to be filled next, when that register is empty or is
+offering its second beat. The read commits, and takes the page from the
+ready queue, when the register is empty or the second beat is accepted in
+the same cycle; otherwise its data is not captured and the page stays at the
+head of the queue for the next even cycle. A register whose second beat is
+accepted on an even cycle is so refilled in that cycle, and while
+``page_ready`` stays high and pages are waiting, the stream sends one beat
+every cycle in either phase of the bank schedule. The banks' enables and
+the lanes' write slots depend only on registers, and ``page_ready`` reaches
+only the commit, which feeds flip-flop inputs.
+
+A read that does not commit takes its even cycle from the lanes. While
+``page_ready`` stays low with a second beat on offer and another page
+waiting, every even cycle is such a read, and the lanes write in their odd
+cycles alone, which carry 64 bits a cycle for each lane, a stream that
+compresses 2:1 at full rate.
+
+Releases 1.0 to 1.4 read only into an empty register. Their register is
+free only from the cycle after its second beat is accepted, so in one phase
+of the bank schedule the stream has one empty cycle after ``page_ready``
+rises with pages waiting (Kotare-CMP 1.4 Release Notes, section 7).
 
 4. Registers and Bridge
 =======================
@@ -180,9 +202,33 @@ synchronizer in ``clk``. The core reset reaches each lane through one
 pipeline register at the top and one register inside the lane.
 ``hresetn`` enters a two-stage synchronizer in ``hclk``. Each side of the
 bridge is also reset by the other domain's reset through a synchronizer. The
-AHB slave's address capture and ``hreadyout`` are reset by ``hresetn``
-itself, which AHB-Lite releases synchronously to ``hclk``, so that an access
-in the first cycle after the release is captured.
+AHB slave's transfer state, its local write strobe, ``hreadyout`` and
+``hresp`` are reset by ``hresetn`` itself, which AHB-Lite releases
+synchronously to ``hclk``, so that an access in the first cycle after the
+release is captured.
+
+The assertion of ``hresetn`` is asynchronous. At the edge where it falls,
+each bit of the transfer state can take either its reset value or its next
+value. The states are encoded as the following table gives, so that SEND
+alone has bits 2 and 1 both set. No such mix is then SEND unless SEND was
+the next state, and a bridge request never comes from a split edge. The
+proof ``ahb_reset_split`` shows this for every state that the register
+reaches.
+
+==============  ======  =====================================================
+State           Code    Meaning
+==============  ======  =====================================================
+READY           000     Idle, ``hreadyout`` high (the reset state)
+ERROR_FIRST     001     First cycle of an ERROR response
+ERROR_SECOND    010     Second cycle of an ERROR response
+HOLD            011     Transfer captured during the synchronized reset
+WAIT            101     Bridge request out, waiting for its acknowledge
+SEND            110     Bridge request in this cycle
+==============  ======  =====================================================
+
+Releases 1.0 to 1.4 encode SEND as 100 and WAIT as 101. A mix of WAIT and
+READY there gives SEND, which can make a second bridged write of whatever
+``hwdata`` holds (Kotare-CMP 1.4 Release Notes, section 7).
 
 The minimum reset lengths of the interface specification are derived below.
 
