@@ -530,7 +530,7 @@ The Kotare-CMP Interface Specification, sections 5.4 and 9.2, states both
 behaviours. Its views are in ``build/handoff/kotare_cmp-2.0``: the top's
 and the 2.0 lane's GDS, netlist, SPEF, LEF and Liberty at SS, TT and FF, both
 modes' constraints, the spare table and the pin comparison. The following
-table gives what the chip changes for the grade, from run R029.
+table gives what the chip changes for the grade, from run R031.
 
 ================================  ==========================================================
 Item                              Release 2.0
@@ -540,20 +540,19 @@ Crossings, ``rst_n``              Bounded by 833.3 ps. ``rst_n`` keeps 400 ps, n
                                   from ``clk`` at the port in both modes
 Port budgets                      As section 3 in ns. The other ports' 40% is 334 ps
 Timing views                      The 2.0 views alone. A 1.4 view does not time 2.0
-Insertion delay                   Mean 328.3 ps at the top's registers at SS and 183.6 ps
-                                  at FF, the lanes' registers 334.0 to 342.9 and 187.9 to
-                                  201.1 ps (``make r20-checks``, check-clock)
+Insertion delay                   Mean 320.2 ps at the top's registers at SS and 183.6 ps
+                                  at FF, the lanes' registers 330.2 to 341.3 and 185.4 to
+                                  195.3 ps (``make r20-checks``, check-clock)
 Power, workload, TT               227.6 mW for the block (est.), 1.19 times 1.4's. Leakage
                                   3.2 mW, 1.4%
 Static IR drop                    1.08% at the top and 0.44% in a lane (est.), at 2.4 mW a
                                   bank and 1.8 mW a register file
-Reset race                        The core reset reaches the AHB side 523.5 ps ahead of an
-                                  acknowledge at SS and 665.1 ps at FF (1.4: 862.1 ps at SS)
+Reset race                        The core reset reaches the AHB side 672.9 ps ahead of an
+                                  acknowledge at SS and 743.5 ps at FF (1.4: 862.1 ps at SS)
 ================================  ==========================================================
 
-The hclk and shift clocks, the tester's sequence of section 10.2, the
-supply connection and the spare clusters are those of 1.3. The 2.0 page
-reader has 263 more flip-flops than 1.4's, all in the top's ``clk`` domain,
-so the lengths of chains 16 to 18 and 20 to 23 and the test time are those
-of the 2.0 final netlist and not 1.3's. Latency is at most 17 ``clk``
+The hclk and shift clocks, the scan chains and the tester's sequence of
+section 10.2, the test time of 999 shift cycles, the supply connection and
+the spare clusters are those of 1.3: the repairs add no flip-flop, and the
+seven core chains hold 998 and 999 flops. Latency is at most 17 ``clk``
 cycles uncontended, as on 1.4, so it is 14.2 ns at 1.2 GHz.

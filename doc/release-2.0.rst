@@ -11,31 +11,25 @@ Kotare-CMP 2.0 Release Notes
 ==========
 
 Kotare-CMP 2.0 is the 1.2 GHz grade of release 1.4: the core clock runs
-at 833.3 ps, and the function, register map (ID 0x4B430003), pins, pin
-table and outline are 1.4's, so it drops into 1.4's place and behaves the
-same at every port, cycle for cycle (Release 2.0 Timing Closure Plan).
-Both levels are laid out again from the 1.4 sources, with no RTL change:
-the lane once as ``cmp_lane-2.0``, placed four times in ``kotare_cmp-2.0``.
-The bench is the 1.4 bench, unchanged, with the runs of the 1.0 lane and
-the 1.4 top.
+at 833.3 ps, and the register map (ID 0x4B430003), pins, pin table and
+outline are 1.4's, so it drops into 1.4's place (Release 2.0 Timing
+Closure Plan). Its top mends two faults that 1.0 to 1.4 share (section 2),
+so it differs from 1.4 at the page stream and after an assertion of
+``hresetn``, and nowhere else. The lane is laid out again from the 1.4
+sources as ``cmp_lane-2.0``, placed four times in ``kotare_cmp-2.0``, which
+is laid out from the 1.4 sources with ``eco/release-2.0-rtl.patch``. The
+bench is the 1.4 bench with ``eco/release-2.0-tb.patch``, which adds the
+repairs' tests.
 
-Both levels were signed off whole with ``--record`` at commit ``34571b1``
-(run R029), one at a time, with these verdicts, as printed.
-
-.. code-block:: text
-
-   SIGNOFF PASS cmp_lane-2.0: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
-   SIGNOFF PASS kotare_cmp-2.0: 30 passed; not applicable: antenna, rebuilt, faults, record
-
-A clean checkout of ``25275b0``, whose layouts and scripts are those of
-``34571b1``, rebuilt both levels byte for byte (lane DEF ``0ac792bf``, top
-DEF ``b268ca71``) and ran every 2.0 part of the release run with the
-release bars, one whole sign-off at a time, with the lock judged (run
-R030).
+Both levels were signed off whole on the layouts of commit ``d5996bd``
+(run R031), one at a time: the lane with the release bars, and the top
+with ``--record`` and then with the release bars. The verdicts are these,
+as printed.
 
 .. code-block:: text
 
    SIGNOFF PASS cmp_lane-2.0: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS kotare_cmp-2.0: 30 passed; not applicable: antenna, rebuilt, faults, record
    SIGNOFF PASS kotare_cmp-2.0: 31 passed; not applicable: antenna, rebuilt, faults
 
 The whole ``make release``, which signs off the lane and the 1.0 to 1.4
@@ -54,50 +48,67 @@ Item                           Change
                                bounded by 833.3 ps
 Constraints                    The other ports' 40% is 334 ps. ``rst_n`` keeps 400 ps,
                                counted from ``clk`` at the port. The lane's budgets are
-                               458 ps for the stream inputs and 500 ps for the rest
+                               458 ps for the stream inputs and 500 ps for the rest.
+                               ``hresetn`` is an asynchronous reset
+Page stream                    A read may also go into the register that offers its
+                               beat 1, and commits if that beat is accepted in the same
+                               cycle: with n pages waiting and ``page_ready`` high, 2n
+                               beats leave in 2n cycles, whatever the cycle in which
+                               ``page_ready`` rose (Kotare-CMP Design Specification,
+                               section 3)
+AHB slave                      State codes READY 000, ERROR_FIRST 001, ERROR_SECOND 010,
+                               HOLD 011, WAIT 101, SEND 110: an ``hresetn`` assertion
+                               that splits the state makes no second bridged write
+                               (Design Specification, section 5.2)
 Lane layout                    New, in the 1.0 lane's outline with its 404 pins
 Top layout                     New, in the 1.0 outline with the 987 pins of 1.3, the 1.3
                                floorplan, 24 chains and the 1.3 plan of 650 spares
 Flow                           Port hold budgets at a reference pin, corner by corner;
                                no hold delay at ``page_ready``; repair to 40 ps at the
                                top's global routing
-RTL, bench, register map       As 1.4
+Bench                          ``ready_phase`` and ``ready_drops`` runs, the AHB reset
+                               split bench and the proof ``ahb_reset_split``; the
+                               design file's list keeps 12 runs, and ``crossings`` and
+                               ``escapes`` run in ``make bench-2.0``
+Register map                   As 1.4
 =============================  ==========================================================
 
 3. Figures
 ==========
 
 The release's targets and figures are given in the following table, from
-R029 unless named, with 1.4's beside them.
+R031, with 1.4's beside them.
 
 =========================================  =====================  =====================================
 Target                                     Bound                  Release 2.0
 =========================================  =====================  =====================================
 ``clk`` period                             833.3 ps               833.3 ps (1.4: 1000 ps)
-Setup at SS, functional, lane and top      0 ps                   +51.8 and +35.1 ps (1.4: +48.8 and
+Setup at SS, functional, lane and top      0 ps                   +51.8 and +31.3 ps (1.4: +48.8 and
                                                                   +65.1 ps)
-Setup at SS, shift, top                    0 ps                   +336.2 ps (1.4: +180.4 ps)
-Hold at FF, lane and top                   0 ps                   +8.7 and +11.0 ps (1.4: +10.7 and
+Setup at SS, shift, top                    0 ps                   +350.9 ps (1.4: +180.4 ps)
+Hold at FF, lane and top                   0 ps                   +8.7 and +10.4 ps (1.4: +10.7 and
                                                                   +11.4 ps)
-Flat timing, functional, setup and hold    0 ps                   +9.1 and +8.7 ps
+Flat timing, functional, setup and hold    0 ps                   +30.5 and +8.7 ps
 Stage margins, placement, tree, route      60, 40 and 20 ps       lane +90.1, +45.1, +51.9 ps; top
-                                                                  +82.2, +44.7, +34.0 ps
+                                                                  +85.3, +61.3, +26.2 ps
 Outline, pins                              1.0 outline, 1.3 pins  unchanged (sign-off ``frozen`` and
                                                                   goals); 987 and 404 pins compared
-SLVT share                                 35%                    4.1% lane, 9.8% top, 5.7% block
+SLVT share                                 35%                    4.1% lane, 10.2% top, 5.8% block
 Lane utilization, channels                 54% band, 12 um        54.5%, 11.664 um
 IR drop, lane and top shares               1.0% and 2.0%          0.44% and 1.08% (est.)
 Throughput                                 8000 objects/kcycle    8000 objects/kcycle
 Latency, uncontended                       20 cycles              17 cycles (1.4: 17)
+Page stream, n pages waiting               2n beats in 2n cycles  met in both phases and after drops
+                                                                  (1.4: one empty cycle)
+Bridged writes after ``hresetn`` falls     the transfer's own     proved for every split of the state
 Coverage, lines and branches               1.4's                  100% lane, 99.7% top, as 1.4
-Mutants, all and control                   1.4's                  96.7% and 90.0% lane; 96.7% and
-                                                                  **85.0%** top (missed)
+Mutants, all and control                   1.4's                  96.7% and 90.0% at both levels
 Equivalence with the 2.0 RTL               proved                 sign-off equiv and rtl, and the
                                                                   equivalence tool, both levels
-Formal properties                          hold                   three proofs on the 2.0 RTL
+Formal properties                          hold                   four proofs on the 2.0 RTL
 Scan, capture, reset after shift           pass                   24 chains, longest 999; pass
-Spares                                     1.3's plan             26 clusters, 650, worst flop 23.08 um
-Reset race at SS and FF                    recorded               523.5 and 665.1 ps (1.4: 862.1 ps
+Spares                                     1.3's plan             26 clusters, 650, worst flop 23.12 um
+Reset race at SS and FF                    recorded               672.9 and 743.5 ps (1.4: 862.1 ps
                                                                   at SS)
 Power, workload, TT                        against 1.4            227.6 mW block (1.4: 191.5 mW),
                                                                   lane 41.0 mW (1.0: 34.7 mW) (est.)
@@ -109,42 +120,50 @@ Power, workload, TT                        against 1.4            227.6 mW block
 Each stands in ``signoff/pending``, and the design is not signed off on
 these items.
 
-- The top's control mutants score 85.0% against 1.4's 90.0%. Mutant 97,
-  lane 3's word-buffer close count stuck true, survives, because the one
-  1.4 run that killed it (``ahb_reset``, seed 9) meets ``hclk`` at other
-  ``clk`` edges at 833.3 ps. The bench is locked for 2.0, so no test was
-  added. Sign-off's own bar is met.
-- The timing model gives ``rst_n`` 167 to 291 ps more setup slack than the
+- The timing model gives ``rst_n`` 161 to 274 ps more setup slack than the
   flat block, as on 1.0 to 1.4, because a model cannot carry a maximum
   delay without clock latency.
-- The RC estimate misses 10% on 174 of 269 lane nets and 1,366 of 1,782 top
-  nets, and one lane endpoint lies 27.3 ps from its signed-off slack, as on
-  1.0 to 1.4. Every top endpoint lies within 25 ps.
+- The RC estimate misses 10% on 174 of 269 lane nets and 1,330 of 1,816 top
+  nets. One lane endpoint lies 27.3 ps from its signed-off slack, and three
+  top endpoints, at banks' write data, lie up to 30.2 ps from theirs, as
+  on 1.0 to 1.4.
 - The misses of 1.0 to 1.4 that do not concern 2.0's layout stand as
   before.
 
 5. Weaknesses
 =============
 
-- The core reset reaches the AHB side 523.5 ps ahead of an acknowledge at
-  SS, 340 ps less than on 1.4, because its path in the new layout is 399 ps
-  long. The one-period bound allows the race (review rows E11 and V5).
-- The bench's saturation run reads each counter 0 to 2 times on its way to
-  the limit at 833.3 ps, against 27 to 30 at 1.0 GHz, because its reads
-  take a fixed number of ``hclk`` cycles. It still reads every counter 7 to
-  10 times at the limit.
-- The flat block's functional setup is +9.1 ps, from the page reader into
-  ``page_data``, where sign-off gives the top +35.1 ps through the lanes'
-  views.
+- While ``page_ready`` stays low with a beat 1 on offer and another page
+  waiting, the page reader reads on every even cycle and keeps none of
+  those reads, so the lanes write in their odd cycles alone, 64 bits a
+  cycle each. A stream at full rate that compresses worse than 2:1 then
+  stalls before the block is full, where 1.4 would give it the even cycles
+  too, and the banks draw read power in those cycles.
+- ``ready_phase`` raises ``page_ready`` only between whole pages, so a
+  rise onto a held beat 1 is tested only where a drop of ``ready_drops``
+  falls on one. The AHB reset split bench runs on the RTL alone, splits
+  only the transfer state, and never sees the abandoned write act; the
+  proof covers every split of the state.
+- When ``hresetn`` is released while the core domain is in reset, a
+  transfer in the next four ``hclk`` cycles reads BRIDGE.CORE_RESET as 0
+  and is bridged, and a write so bridged can act twice with its own data
+  (Kotare-CMP Interface Specification, section 9.3). No test covers it.
+- The bench's saturation run reads each counter 0 to 2 times on its way
+  to the limit at 833.3 ps, against 27 to 30 at 1.0 GHz, because its reads
+  take a fixed number of ``hclk`` cycles. It still reads every counter 7
+  to 10 times at the limit.
 - The layout sessions choose one reference pin for a port's hold budget at
   both corners, where sign-off chooses one a corner, a few ps apart.
 - Paths into and out of the memories are estimates, because the memories
-  have a typical view only, with 10% added. The top's paths into the banks
-  have +33.0 ps in the flow's final database. Sign-off's worst top path is
-  a stream input into lane 3 through the lane's view, +35.1 ps.
-- The reset-after-shift demonstration needed one more flop loaded
-  released on the 2.0 chain order: before that, seed 13 passed without
-  ``hresetn``.
+  have a typical view only, with 10% added. Sign-off's worst top path is
+  the page merger's phase into bank 2's write data, +31.3 ps, with two
+  hold buffers on it.
+- Three of the top's sign-off mutants survive, all in lane logic: lane
+  2's header tracking (``header_first``), lane 3's pair merge
+  (``merge_pair_bits``) and lane 1's clear of a pending pair after a
+  partial send. Each is the change of a faulty design that a project check
+  fails: the proof ``pointer_first_code`` (``header_first_kept``) and the
+  lane bench (``empty_pair_pending``, ``partial_pending_kept``), as on 1.0.
 
 6. Hand-off
 ===========

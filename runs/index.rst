@@ -80,6 +80,11 @@ R029   34571b1  2.0 lane    sign-off      +51.8 ps     0         +8.7 ps   0    
 R029   34571b1  2.0 top     sign-off      +35.1 ps     0         +11.0 ps  0         0      SIGNOFF PASS, recorded, 3 own misses
 R030   25275b0  2.0 lane    release bars  +51.8 ps     0         +8.7 ps   0         0      SIGNOFF PASS --release, same DEF
 R030   25275b0  2.0 top     release bars  +35.1 ps     0         +11.0 ps  0         0      SIGNOFF PASS --release, same DEF
+R031   none     2.0 top     global route  +18.6 ps     0         n/a       0         n/a    last-beat form, 1,036-flop chains
+R031   d5996bd  2.0 top     global route  +26.2 ps     0         +11.6 ps  0         n/a    committed read, 82.7%
+R031   d5996bd  2.0 lane    release bars  +51.8 ps     0         +8.7 ps   0         0      SIGNOFF PASS --release, same DEF
+R031   d5996bd  2.0 top     sign-off      +31.3 ps     0         +10.4 ps  0         0      SIGNOFF PASS, recorded
+R031   d5996bd  2.0 top     release bars  +31.3 ps     0         +10.4 ps  0         0      SIGNOFF PASS --release
 =====  =======  ==========  ============  ===========  ========  ========  ========  =====  ==============================
 
 2. RTL Freeze
