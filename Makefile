@@ -21,11 +21,13 @@ SIGNOFF_FLAGS ?=
 
 # A stamp holds one hash of a stage's input files and settings, and is
 # rewritten only when that hash changes. Stages depend on their stamp, so they
-# rerun when an input's content changes and never for its date alone.
+# rerun when an input's content changes and never for its date alone. Each
+# make writes through a temporary of its own, so that CI's makes side by
+# side never take one another's.
 define write_stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+	@new=$@.new.$$$$; { sha256sum $(1); echo '$(2)'; } | sha256sum > $$new; \
+	if cmp -s $$new $@; then rm -f $$new; else mv $$new $@; fi
 endef
 
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
