@@ -635,8 +635,8 @@ three. The polarity of each chain follows from the final netlist and is
 listed in the release notes.
 
 ======  ========  ==========================  ==============  ============
-Chain   Clock     Holds                       Flops, 1.0/1.1  Flops, 1.2,
-                                                              1.3
+Chain   Clock     Holds                       Flops, 1.0/1.1  Flops, 1.2
+                                                              to 2.0
 ======  ========  ==========================  ==============  ============
 0-15    ``clk``   lane N owns 4N to 4N+3      986 or 987      986 or 987
 16-18   ``clk``   the top's ``clk`` flops     2,285 / 2,329   998
@@ -645,7 +645,7 @@ Chain   Clock     Holds                       Flops, 1.0/1.1  Flops, 1.2,
 ======  ========  ==========================  ==============  ============
 
 A full load takes as many shift cycles as the longest chain holds: 2,329 in
-release 1.1 and 999 in releases 1.2 and 1.3.
+release 1.1 and 999 in releases 1.2 to 2.0.
 
 A shift overwrites every register, the counters of LANEn_STALLS and the
 AHB domain's registers included. After a shift, ``rst_n`` and ``hresetn``

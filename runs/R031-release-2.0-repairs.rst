@@ -83,7 +83,9 @@ ERROR_FIRST 001, ERROR_SECOND 010, HOLD 011, WAIT 101 and SEND 110.
 The lane ran with the release bars, and the top first with ``--record``,
 which wrote its new rows to ``runs/signoff.csv`` (setup, hold, cells, area,
 wire length and power moved), and then with the release bars, which
-compare every figure with those rows. The verdict lines are these, as
+compare every figure with those rows. The release-bar run wrote to
+``build/signoff-2.0-top-release``, so that ``make r20-checks`` could read
+the record run's folder beside it. The verdict lines are these, as
 printed.
 
 .. code-block:: text
@@ -194,6 +196,7 @@ Run                                        Figure                               
 ``bench-2.0-netlist``, ``-demo``           saturation on the final netlists; 1.3 fails      pass
 ``r20-early``                              both levels, early                               pass
 ``report-reset-race-2.0``                  672.9 ps at SS, 743.5 ps at FF                   n/a
+``handoff-kotare_cmp-2.0``                 lane and top views, spares, pin comparison       pass
 =========================================  ===============================================  ======
 
 On the 1.4 RTL, ``ready_phase`` sent 5 beats in the first 6 edges after
