@@ -210,7 +210,29 @@ reset. The proof fails the 1.4 slave at step 3.
 The reset race rose from 523.5 ps (R029) to 672.9 ps at SS, with the core
 reset's path in the new layout.
 
-6. Not Checked
+6. Continuous Integration
+=========================
+
+CI now runs early sign-off on both 2.0 levels, reads the 2.0 lane's design
+file and traces the placed 2.0 chains with their demonstration. Each run
+below is a clean clone with an empty ``HOME``.
+
+===========  ========================================================  ========  =======
+Commit       Change                                                    Time      Result
+===========  ========================================================  ========  =======
+``51431e9``  the 2.0 steps in series                                   28.5 min  31 pass
+``54a56b4``  the 2.0 chain and the lane's early run in the background  24.1 min  2 FAIL
+``5201156``  stamps written through a temporary of each make's own     22.8 min  31 pass
+``c3221e1``  the 1.2 and 1.3 checks side by side after eco-layout      19.2 min  27 pass
+===========  ========================================================  ========  =======
+
+The last run has 27 steps, because the 1.2 and 1.3 steps run as one
+background step each. The failing run lost ``r20-early`` and
+``lane-early`` in 5 s: three makes rewrote ``build/tech/inputs.sha``
+through the one name ``inputs.sha.new`` (``mv: cannot stat
+'build/tech/inputs.sha.new'``).
+
+7. Not Checked
 ==============
 
 - The last-beat forms a to d are not kept and their databases are not in
