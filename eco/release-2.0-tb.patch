@@ -1,6 +1,6 @@
 --- a/tb/kotare_cmp_tb.sv
 +++ b/tb/kotare_cmp_tb.sv
-@@ -2748,6 +2748,230 @@
+@@ -2748,6 +2748,270 @@
      endtask
  
      // ------------------------------------------------------------------------
@@ -85,6 +85,27 @@
 +        page_hold = 0;
 +    endtask
 +
++    // Raises page_ready for one edge, which takes beat 0 of the page on
++    // offer, then holds its beat 1 for held_cycles edges and raises
++    // page_ready again on the given parity, as release_page_ready does.
++    task automatic hold_beat_one(int parity, int held_cycles);
++        @(posedge clk);
++        #(period_ns / 4.0);
++        if ((cycle + held_cycles + 1) % 2 != parity) begin
++            @(posedge clk);
++            #(period_ns / 4.0);
++        end
++        page_hold = 0;
++        @(posedge clk);
++        #(period_ns / 4.0);
++        page_hold = 1;
++        repeat (held_cycles) @(posedge clk);
++        #(period_ns / 4.0);
++        if (page_valid !== 1'b1 || page_last !== 1'b1)
++            bench_fail("bench: no beat 1 on offer after page_ready was high for one edge");
++        page_hold = 0;
++    endtask
++
 +    function automatic void queue_short_pages(int lane, int beats);
 +        for (int beat = 0; beat < beats; beat++)
 +            queue_crossing(lane, 2, KIND_COMPRESS, 100, 2);
@@ -115,12 +136,18 @@
 +        int    pages;
 +        int    parity;
 +        int    waited;
++        bit    held;
++        int    held_cycles;
++        int    beats;
 +        string side;
++        string rise;
 +
 +        write_okay(ADDR_IDLE_LIMIT, 32'd4, "IDLE_LIMIT");
-+        for (int round = 0; round < 4; round++) begin
-+            pages  = 3 + round / 2;
-+            parity = round % 2;
++        for (int round = 0; round < 12; round++) begin
++            held        = round >= 4;
++            held_cycles = 3 + round / 8;
++            pages       = 3 + (round / 2) % 2;
++            parity      = round % 2;
 +            if (parity)
 +                side = "odd";
 +            else
@@ -141,9 +168,22 @@
 +                bench_fail($sformatf("bench: STATUS reads QUEUED_PAGES %0d with the lanes at rest, expected %0d",
 +                                     queued, pages));
 +
++            // Beat 1 is held for three edges in rounds 4 to 7 and for four
++            // in rounds 8 to 11, to place its first held edge and the rise
++            // on the bank read slots in all four combinations.
++            if (held) begin
++                beats = 2 * pages - 1;
++                rise  = $sformatf("onto a held beat 1 after %0d edges on an %s cycle with %0d more pages waiting",
++                                  held_cycles, side, pages - 1);
++                hold_beat_one(parity, held_cycles);
++            end else begin
++                beats = 2 * pages;
++                rise  = $sformatf("on an %s cycle with %0d pages waiting", side, pages);
++                release_page_ready(parity);
++            end
++
 +            // Every edge from the rise carries a beat
-+            rise_window = 2 * pages;
-+            release_page_ready(parity);
++            rise_window = beats;
 +            waited = 0;
 +            while (rise_edge < rise_window && waited < 100) begin
 +                @(negedge clk);
@@ -151,12 +191,12 @@
 +            end
 +            if (rise_edge < rise_window)
 +                bench_fail("bench: page_ready did not stay high after its rise");
-+            else if (rise_beats != 2 * pages)
-+                bench_fail($sformatf("ready_phase round %0d: %0d beats in the first %0d edges after page_ready rose on an %s cycle with %0d pages waiting, page_valid low at edge %0d",
-+                                     round, rise_beats, rise_window, side, pages, rise_first_empty));
++            else if (rise_beats != beats)
++                bench_fail($sformatf("ready_phase round %0d: %0d beats in the first %0d edges after page_ready rose %s, page_valid low at edge %0d",
++                                     round, rise_beats, rise_window, rise, rise_first_empty));
 +            else
-+                $display("ready_phase round %0d: %0d beats in the first %0d edges, rise on an %s cycle",
-+                         round, rise_beats, rise_window, side);
++                $display("ready_phase round %0d: %0d beats in the first %0d edges, rise %s",
++                         round, rise_beats, rise_window, rise);
 +            rise_window = 0;
 +            wait_drained(2000, "pages after the rise");
 +        end
@@ -231,7 +271,7 @@
      // Assertion window
      // ------------------------------------------------------------------------
      // The design's assertions are held off until both power-on resets have
-@@ -2786,6 +3010,8 @@
+@@ -2786,6 +3050,8 @@
              "mixed":         test_mixed();
              "stalls":        test_stalls();
              "saturation":    test_saturation();
