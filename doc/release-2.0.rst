@@ -23,8 +23,8 @@ repairs' tests.
 
 Both levels were signed off whole on the layouts of commit ``d5996bd``
 (run R031), one at a time: the lane with the release bars, and the top
-with ``--record`` and then with the release bars. The verdicts are these,
-as printed.
+with ``--record`` and then with the release bars, last at commit
+``c3512b4`` with the present bench. The verdicts are these, as printed.
 
 .. code-block:: text
 
@@ -139,9 +139,9 @@ these items.
   cycle each. A stream at full rate that compresses worse than 2:1 then
   stalls before the block is full, where 1.4 would give it the even cycles
   too, and the banks draw read power in those cycles.
-- ``ready_phase`` raises ``page_ready`` only between whole pages, so a
-  rise onto a held beat 1 is tested only where a drop of ``ready_drops``
-  falls on one. The AHB reset split bench runs on the RTL alone, splits
+- ``ready_phase`` holds a beat 1 for three or four edges only, from one
+  reset timing and seed, and ``ready_drops`` does not catch a commit on
+  the previous cycle's ``page_ready``. The AHB reset split bench runs on the RTL alone, splits
   only the transfer state, and never sees the abandoned write act; the
   proof covers every split of the state.
 - When ``hresetn`` is released while the core domain is in reset, a

@@ -94,6 +94,10 @@ printed.
    SIGNOFF PASS kotare_cmp-2.0: 30 passed; not applicable: antenna, rebuilt, faults, record
    SIGNOFF PASS kotare_cmp-2.0: 31 passed; not applicable: antenna, rebuilt, faults
 
+The release-bar run of the top was repeated at commit ``c3512b4``, whose
+bench adds the held-beat rounds of section 5, with the same verdict line
+and the same figures, coverage and mutants (15 minutes).
+
 The following table gives the top's main figures against R029's, whose
 RTL had neither repair.
 
@@ -207,6 +211,23 @@ fall of ``hresetn`` with the state split at edge 1 under mask 001 (101
 after the edge, 100 left), and IDLE_LIMIT read 0x00000000 after the AHB
 reset. The proof fails the 1.4 slave at step 3.
 
+After the first sign-off runs, ``ready_phase`` gained eight rounds that
+raise ``page_ready`` onto a held beat 1 (beat 0 taken in one edge, beat 1
+held for three or four edges, the rise in either parity, two or three more
+pages waiting). On a copy of the 2.0 RTL whose commit used the previous
+cycle's ``page_ready``, the old ``ready_phase`` and ``ready_drops`` both
+passed, and the new rounds fail it.
+
+.. code-block:: text
+
+   BENCH FAIL cycle 1329: page stream changed while page_ready was low
+   ready_phase round 4: 3 beats in the first 5 edges after page_ready rose onto a held beat 1 after 3 edges on an even cycle with 2 more pages waiting, page_valid low at edge 4
+
+A second copy that delays only the rise fails rounds 5, 7, 9 and 11. The
+1.4 RTL fails round 0 as before, and the odd held rounds too. The run now
+takes 3,995 cycles in place of 2,009. The top was signed off again with
+the release bars on the new bench (section 3).
+
 The reset race rose from 523.5 ps (R029) to 672.9 ps at SS, with the core
 reset's path in the new layout.
 
@@ -237,7 +258,8 @@ through the one name ``inputs.sha.new`` (``mv: cannot stat
 
 - The last-beat forms a to d are not kept and their databases are not in
   the tree.
-- No test raises ``page_ready`` onto a held beat 1 on purpose; such rises
-  are tested only where a drop of ``ready_drops`` falls on one.
+- ``ready_phase`` holds a beat 1 for three or four edges only, from one
+  reset timing and seed. The faulty commit copies of section 5 were run
+  once by hand and are not in the make files.
 - The split bench runs on the RTL only and splits only the transfer state.
 - The whole release run was not run.

@@ -85,6 +85,7 @@ R031   d5996bd  2.0 top     global route  +26.2 ps     0         +11.6 ps  0    
 R031   d5996bd  2.0 lane    release bars  +51.8 ps     0         +8.7 ps   0         0      SIGNOFF PASS --release, same DEF
 R031   d5996bd  2.0 top     sign-off      +31.3 ps     0         +10.4 ps  0         0      SIGNOFF PASS, recorded
 R031   d5996bd  2.0 top     release bars  +31.3 ps     0         +10.4 ps  0         0      SIGNOFF PASS --release
+R031   c3512b4  2.0 top     release bars  +31.3 ps     0         +10.4 ps  0         0      SIGNOFF PASS, held-beat bench
 =====  =======  ==========  ============  ===========  ========  ========  ========  =====  ==============================
 
 2. RTL Freeze
