@@ -245,6 +245,7 @@ Commit       Change                                                    Time     
 ``54a56b4``  the 2.0 chain and the lane's early run in the background  24.1 min  2 FAIL
 ``5201156``  stamps written through a temporary of each make's own     22.8 min  31 pass
 ``c3221e1``  the 1.2 and 1.3 checks side by side after eco-layout      19.2 min  27 pass
+``a55a028``  the held-beat rounds in ``ready_phase``                   18.7 min  27 pass
 ===========  ========================================================  ========  =======
 
 The last run has 27 steps, because the 1.2 and 1.3 steps run as one
