@@ -24,6 +24,62 @@
      } state_t;
  
      state_t state;
+@@ -155,12 +159,14 @@
+     // ------------------------------------------------------------------------
+     // Local registers
+     // ------------------------------------------------------------------------
++    // hresetn low at the writing edge stops a local write straight from the
++    // pin, as it stops a bridge request.
+     logic [31:0] scratch;
+ 
+     always_ff @(posedge hclk) begin
+         if (ahb_reset) begin
+             scratch <= '0;
+-        end else if (local_write && captured_address == SCRATCH) begin
++        end else if (local_write && hresetn && captured_address == SCRATCH) begin
+             scratch <= hwdata;
+         end
+     end
+--- a/rtl/cmp_bridge_ahb.sv
++++ b/rtl/cmp_bridge_ahb.sv
+@@ -5,6 +5,7 @@
+ 
+ module cmp_bridge_ahb (
+     input  logic        hclk,
++    input  logic        hresetn,
+     input  logic        ahb_reset,
+ 
+     // from the core side, clk registers
+@@ -29,9 +30,12 @@
+     // ------------------------------------------------------------------------
+     logic bridge_reset;
+ 
++    // Not reset by the AHB reset: the core reset is sampled through it, so
++    // that the slave's first decision after hresetn rises sees the core
++    // reset as it is, no older than in any other cycle.
+     cmp_sync u_core_reset_sync (
+         .clk (hclk),
+-        .rst (ahb_reset),
++        .rst (1'b0),
+         .d   (core_reset),
+         .q   (core_in_reset)
+     );
+@@ -41,10 +45,14 @@
+     // ------------------------------------------------------------------------
+     // Request
+     // ------------------------------------------------------------------------
++    // hresetn low at the sending edge stops the request straight from the
++    // pin. Only the toggle reads the pin: the fields take send_wdata at every
++    // sending edge, so a request that the edge does make carries the data
++    // that the master drove before the fall.
+     always_ff @(posedge hclk) begin
+         if (bridge_reset) begin
+             request_toggle <= 1'b0;
+-        end else if (send) begin
++        end else if (send && hresetn) begin
+             request_toggle <= !request_toggle;
+         end
+     end
 --- a/rtl/cmp_page_reader.sv
 +++ b/rtl/cmp_page_reader.sv
 @@ -15,6 +15,7 @@
@@ -107,3 +163,11 @@
          .bank_rdata  (bank_rdata),
          .page_valid  (page_valid),
          .page_ready  (page_ready),
+@@ -391,6 +393,7 @@
+ 
+     cmp_bridge_ahb u_bridge_ahb (
+         .hclk               (hclk),
++        .hresetn            (hresetn),
+         .ahb_reset          (ahb_reset),
+         .core_reset         (core_reset),
+         .acknowledge_toggle (acknowledge_toggle),
