@@ -1,6 +1,14 @@
 --- a/rtl/cmp_ahb_slave.sv
 +++ b/rtl/cmp_ahb_slave.sv
-@@ -37,13 +37,17 @@
+@@ -22,6 +22,7 @@
+ 
+     // register bridge
+     output logic        send,
++    output logic        load_wdata,
+     output logic [9:0]  send_address,
+     output logic        send_write,
+     output logic [31:0] send_wdata,
+@@ -37,13 +38,20 @@
      localparam logic [9:0] SCRATCH = 10'h001;
      localparam logic [9:0] BRIDGE  = 10'h002;
  
@@ -8,6 +16,8 @@
 +    // assertion is asynchronous, so at that edge each bit may take either its
 +    // reset value or its next value. SEND is the one code with bits 2 and 1
 +    // both set, so no such mix makes a request unless SEND was the next state.
++    // A mix that gives LOAD loads nothing, since the pin is still low at the
++    // following edge.
      typedef enum logic [2:0] {
 -        READY,
 -        ERROR_FIRST,
@@ -19,12 +29,46 @@
 +        ERROR_FIRST  = 3'b001,
 +        ERROR_SECOND = 3'b010,
 +        HOLD         = 3'b011,
++        LOAD         = 3'b100,
 +        WAIT         = 3'b101,
 +        SEND         = 3'b110
      } state_t;
  
      state_t state;
-@@ -155,12 +159,14 @@
+@@ -87,6 +95,8 @@
+             dispatch_state = READY;
+         end else if (core_in_reset) begin
+             dispatch_state = ERROR_FIRST;
++        end else if (decode_write) begin
++            dispatch_state = LOAD;
+         end else begin
+             dispatch_state = SEND;
+         end
+@@ -124,6 +134,9 @@
+                 ERROR_FIRST: begin
+                     state <= ERROR_SECOND;
+                 end
++                LOAD: begin
++                    state <= core_in_reset ? ERROR_FIRST : SEND;
++                end
+                 SEND: begin
+                     state <= core_in_reset ? ERROR_FIRST : WAIT;
+                 end
+@@ -147,7 +160,12 @@
+     // ------------------------------------------------------------------------
+     // Bridge request
+     // ------------------------------------------------------------------------
+-    assign send         = (state == SEND) && !core_in_reset;
++    // A write's data is loaded at the first data-phase edge, in LOAD, and its
++    // request is made one edge later, in SEND. hresetn stops both straight
++    // from the pin, so a request that an edge still makes carries data taken
++    // a whole cycle before, when hwdata was the master's write data.
++    assign load_wdata   = (state == LOAD) && !core_in_reset && hresetn;
++    assign send         = (state == SEND) && !core_in_reset && hresetn;
+     assign send_address = captured_address;
+     assign send_write   = captured_write;
+     assign send_wdata   = hwdata;
+@@ -155,12 +173,14 @@
      // ------------------------------------------------------------------------
      // Local registers
      // ------------------------------------------------------------------------
@@ -42,14 +86,14 @@
      end
 --- a/rtl/cmp_bridge_ahb.sv
 +++ b/rtl/cmp_bridge_ahb.sv
-@@ -5,6 +5,7 @@
+@@ -17,6 +17,7 @@
  
- module cmp_bridge_ahb (
-     input  logic        hclk,
-+    input  logic        hresetn,
-     input  logic        ahb_reset,
- 
-     // from the core side, clk registers
+     // slave
+     input  logic        send,
++    input  logic        load_wdata,
+     input  logic [9:0]  send_address,
+     input  logic        send_write,
+     input  logic [31:0] send_wdata,
 @@ -29,9 +30,12 @@
      // ------------------------------------------------------------------------
      logic bridge_reset;
@@ -64,22 +108,20 @@
          .d   (core_reset),
          .q   (core_in_reset)
      );
-@@ -41,10 +45,14 @@
-     // ------------------------------------------------------------------------
-     // Request
-     // ------------------------------------------------------------------------
-+    // hresetn low at the sending edge stops the request straight from the
-+    // pin. Only the toggle reads the pin: the fields take send_wdata at every
-+    // sending edge, so a request that the edge does make carries the data
-+    // that the master drove before the fall.
-     always_ff @(posedge hclk) begin
-         if (bridge_reset) begin
-             request_toggle <= 1'b0;
--        end else if (send) begin
-+        end else if (send && hresetn) begin
-             request_toggle <= !request_toggle;
+@@ -53,7 +57,12 @@
+         if (send) begin
+             request_address <= send_address;
+             request_write   <= send_write;
+-            request_wdata   <= send_wdata;
++        end
++    end
++
++    always_ff @(posedge hclk) begin
++        if (load_wdata) begin
++            request_wdata <= send_wdata;
          end
      end
+ 
 --- a/rtl/cmp_page_reader.sv
 +++ b/rtl/cmp_page_reader.sv
 @@ -15,6 +15,7 @@
@@ -163,11 +205,27 @@
          .bank_rdata  (bank_rdata),
          .page_valid  (page_valid),
          .page_ready  (page_ready),
-@@ -391,6 +393,7 @@
- 
-     cmp_bridge_ahb u_bridge_ahb (
-         .hclk               (hclk),
-+        .hresetn            (hresetn),
-         .ahb_reset          (ahb_reset),
-         .core_reset         (core_reset),
-         .acknowledge_toggle (acknowledge_toggle),
+@@ -366,6 +368,7 @@
+     logic        acknowledge_toggle;
+     logic [31:0] core_read_data;
+     logic        send;
++    logic        load_wdata;
+     logic [9:0]  send_address;
+     logic        send_write;
+     logic [31:0] send_wdata;
+@@ -399,6 +402,7 @@
+         .request_write      (request_write),
+         .request_wdata      (request_wdata),
+         .send               (send),
++        .load_wdata         (load_wdata),
+         .send_address       (send_address),
+         .send_write         (send_write),
+         .send_wdata         (send_wdata),
+@@ -424,6 +428,7 @@
+         .hrdata         (hrdata),
+         .hresp          (hresp),
+         .send           (send),
++        .load_wdata     (load_wdata),
+         .send_address   (send_address),
+         .send_write     (send_write),
+         .send_wdata     (send_wdata),

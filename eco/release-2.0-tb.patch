@@ -1,6 +1,250 @@
 --- a/tb/kotare_cmp_tb.sv
 +++ b/tb/kotare_cmp_tb.sv
-@@ -2748,6 +2748,270 @@
+@@ -1992,6 +1992,105 @@
+     // ------------------------------------------------------------------------
+     // AHB reset alone
+     // ------------------------------------------------------------------------
++    // AHB reset in each data-phase cycle of a bridged write
++    localparam bit [31:0] CUT_OLD_VALUE = 32'h0000_1234;
++    localparam bit [31:0] CUT_NEW_VALUE = 32'h0000_0F0F;
++    localparam int        CUT_CYCLES    = 7;
++    localparam int        CUT_COVERED   = 4;
++    localparam int        CUT_WORDS     = 4;
++    localparam real       CUT_OFFSET    = 2.0;
++
++    int cut_points   = 0;
++    int cut_abandons = 0;
++    int cut_okay     = 0;
++    int cut_error    = 0;
++    int cut_kept     = 0;
++    int cut_written  = 0;
++    int cut_last     = 0;
++
++    // Word 0 is zero. The others are random words that read as neither value.
++    function automatic bit [31:0] cut_word(int index);
++        bit [31:0] word;
++        if (index == 0)
++            return 32'd0;
++        do
++            word = 32'(rng.next());
++        while (word[15:0] == CUT_OLD_VALUE[15:0] || word[15:0] == CUT_NEW_VALUE[15:0]);
++        return word;
++    endfunction
++
++    // hresetn falls half an hclk cycle after the edge that starts data-phase
++    // cycle data_cycle of the write, and hwdata changes at the same moment,
++    // as AHB-Lite allows of a master in reset. The fall meets the bench's
++    // sampling at the falling edge of hclk, but either order gives the same
++    // abandoned transfer.
++    task automatic cut_write(int data_cycle, bit [31:0] fall_word);
++        bit [31:0] data;
++        bit        error;
++        bit        in_write;
++        string     where;
++
++        write_okay(ADDR_IDLE_LIMIT, CUT_OLD_VALUE, "IDLE_LIMIT");
++        read_expect(ADDR_IDLE_LIMIT, CUT_OLD_VALUE, "IDLE_LIMIT before the cut write");
++
++        // Write and fall
++        in_write = 0;
++        fork
++            ahb_single(ADDR_IDLE_LIMIT, 1, CUT_NEW_VALUE, 3'b010, data, error);
++            begin
++                repeat (data_cycle + 1) @(posedge hclk);
++                #(CUT_OFFSET);
++                in_write = !ahb_list[0].done;
++                hresetn  = 1'b0;
++                hwdata   = fall_word;
++                ahb_reset_release_after(8);
++            end
++        join
++        where = $sformatf("hresetn fell %.1f ns after the edge that starts data-phase cycle %0d of the IDLE_LIMIT write of %h, with hwdata then %h",
++                          CUT_OFFSET, data_cycle, CUT_NEW_VALUE, fall_word);
++        cut_points = cut_points + 1;
++        if (in_write) begin
++            cut_abandons = cut_abandons + 1;
++            cut_last     = (data_cycle > cut_last) ? data_cycle : cut_last;
++        end else if (error) begin
++            cut_error = cut_error + 1;
++            bench_fail($sformatf("%s: the write ended with ERROR before the fall", where));
++        end else begin
++            cut_okay = cut_okay + 1;
++        end
++        if (!in_write && data_cycle <= CUT_COVERED)
++            bench_fail($sformatf("bench: the IDLE_LIMIT write ended before data-phase cycle %0d", data_cycle));
++
++        // Old or written value, never the late hwdata
++        reg_read(ADDR_IDLE_LIMIT, data, error);
++        if (error) begin
++            bench_fail($sformatf("%s: the read of IDLE_LIMIT after the AHB reset ended with ERROR", where));
++        end else if (data == CUT_OLD_VALUE) begin
++            cut_kept = cut_kept + 1;
++        end else if (data == CUT_NEW_VALUE) begin
++            cut_written = cut_written + 1;
++        end else if (data == {16'h0000, fall_word[15:0]}) begin
++            bench_fail($sformatf("%s: IDLE_LIMIT reads %h, the hwdata driven after the fall, expected %h or %h",
++                                 where, data, CUT_OLD_VALUE, CUT_NEW_VALUE));
++        end else begin
++            bench_fail($sformatf("%s: IDLE_LIMIT reads %h, expected %h or %h",
++                                 where, data, CUT_OLD_VALUE, CUT_NEW_VALUE));
++        end
++        if (!error)
++            idle_limit_now = int'(data[15:0]);
++    endtask
++
++    task automatic test_write_cut();
++        for (int data_cycle = 1; data_cycle <= CUT_CYCLES; data_cycle++)
++            for (int index = 0; index < CUT_WORDS; index++)
++                cut_write(data_cycle, cut_word(index));
++        if (cut_last == CUT_CYCLES)
++            bench_fail($sformatf("bench: the IDLE_LIMIT write was still in its data phase in cycle %0d", CUT_CYCLES));
++        $display("run %s seed %0d write cut: %0d points in data-phase cycles 1 to %0d, %0d abandoned in cycles 1 to %0d, %0d ended OKAY and %0d with ERROR before the fall, IDLE_LIMIT kept %h in %0d and took %h in %0d",
++                 test_name, seed, cut_points, CUT_CYCLES, cut_abandons, cut_last, cut_okay, cut_error,
++                 CUT_OLD_VALUE, cut_kept, CUT_NEW_VALUE, cut_written);
++    endtask
++
+     task automatic test_ahb_reset();
+         bit [31:0] data;
+         bit        error;
+@@ -2075,6 +2174,7 @@
+         wait_drained(6000, "after the flush requests abandoned by the AHB reset");
+         for (int lane = 0; lane < LANES; lane++)
+             lanes[lane].flush_requests = 0;
++        test_write_cut();
+         write_okay(ADDR_IDLE_LIMIT, 32'd80, "IDLE_LIMIT");
+ 
+         traffic(10, KIND_COMPRESS);
+@@ -2158,11 +2258,129 @@
+                 read_expect(ADDR_IDLE_LIMIT, 32'(IDLE_DEFAULT), "IDLE_LIMIT after a core reset in a transfer");
+             end
+         end
++        test_late_write();
+         traffic(6, KIND_MIXED);
+         finish_run();
+     endtask
+ 
+     // ------------------------------------------------------------------------
++    // Write just after hresetn rises, with the core still in reset
++    // ------------------------------------------------------------------------
++    // The address phase is at edge H1 + address_edge, where H1 is the first
++    // hclk edge with hresetn high. rst_n rises just after clk edge
++    // release_edge, counted from 0 at the first clk edge after hresetn rises,
++    // at every clk edge of the six hclk cycles (24 ns) that follow.
++    localparam int        LATE_EDGES   = 4;
++    localparam real       LATE_SPAN_NS = 24.0;
++    localparam bit [31:0] LATE_PRIOR   = 32'h0000_0077;
++    localparam bit [31:0] LATE_BASE    = 32'h0000_0100;
++
++    int late_points  = 0;
++    int late_okay    = 0;
++    int late_error   = 0;
++    int late_kept    = 0;
++    int late_written = 0;
++    int late_twice   = 0;
++
++    // Core-side writes of IDLE_LIMIT, counted by RTL name. A write that acts
++    // twice carries the same value both times and shows at no port, so this
++    // count needs BENCH_RTL.
++    int idle_limit_writes = 0;
++
++`ifdef BENCH_RTL
++    localparam bit WRITES_COUNTED = 1;
++
++    always @(posedge clk) begin : idle_limit_watch
++        if (dut.core_reset === 1'b0 && dut.u_bridge_core.access === 1'b1
++            && dut.u_bridge_core.access_write === 1'b1
++            && dut.u_bridge_core.access_address === ADDR_IDLE_LIMIT[11:2])
++            idle_limit_writes = idle_limit_writes + 1;
++    end
++`else
++    localparam bit WRITES_COUNTED = 0;
++`endif
++
++    task automatic late_write(int address_edge, int release_edge, bit [31:0] value);
++        bit [31:0] unused;
++        bit [31:0] data;
++        bit        error;
++        bit        read_error;
++        int        writes_before;
++        int        writes;
++        string     where;
++
++        // Both resets, the core first
++        write_okay(ADDR_IDLE_LIMIT, LATE_PRIOR, "IDLE_LIMIT");
++        core_reset_assert(0.43);
++        ahb_reset_assert(0.9);
++        ahb_reset_release_after(8);
++
++        // Write against the release of rst_n
++        writes_before = idle_limit_writes;
++        fork
++            begin
++                if (address_edge == 0) begin
++                    ahb_single(ADDR_IDLE_LIMIT, 1, value, 3'b010, unused, error, 1);
++                end else begin
++                    repeat (address_edge - 1) @(posedge hclk);
++                    ahb_single(ADDR_IDLE_LIMIT, 1, value, 3'b010, unused, error);
++                end
++            end
++            begin
++                repeat (release_edge + 1) @(posedge clk);
++                #(period_ns / 10.0);
++                rst_n = 1'b1;
++            end
++        join
++
++        // No effect with ERROR, one with OKAY
++        wait_bridge_ready();
++        reg_read(ADDR_IDLE_LIMIT, data, read_error);
++        writes      = idle_limit_writes - writes_before;
++        late_points = late_points + 1;
++        where = $sformatf("write of %h to IDLE_LIMIT at H1+%0d, rst_n released after clk edge %0d from the rise of hresetn",
++                          value, address_edge, release_edge);
++        if (read_error) begin
++            bench_fail($sformatf("%s: the read of IDLE_LIMIT after both resets ended with ERROR", where));
++        end else if (error) begin
++            late_error = late_error + 1;
++            if (data == 32'(IDLE_DEFAULT)) begin
++                late_kept = late_kept + 1;
++            end else begin
++                bench_fail($sformatf("%s: ended with ERROR, yet IDLE_LIMIT reads %h, expected the reset value %h",
++                                     where, data, 32'(IDLE_DEFAULT)));
++            end
++        end else begin
++            late_okay = late_okay + 1;
++            if (data == value) begin
++                late_written = late_written + 1;
++            end else begin
++                bench_fail($sformatf("%s: ended with OKAY, yet IDLE_LIMIT reads %h, expected %h", where, data, value));
++            end
++        end
++        if (WRITES_COUNTED && writes > 1) begin
++            late_twice = late_twice + 1;
++            bench_fail($sformatf("%s: ended with %s, and the core side wrote IDLE_LIMIT %0d times",
++                                 where, error ? "ERROR" : "OKAY", writes));
++        end
++        if (!read_error)
++            idle_limit_now = int'(data[15:0]);
++    endtask
++
++    task automatic test_late_write();
++        int offsets;
++        offsets = int'($ceil(LATE_SPAN_NS / period_ns));
++        for (int address_edge = 0; address_edge < LATE_EDGES; address_edge++)
++            for (int release_edge = 0; release_edge < offsets; release_edge++)
++                late_write(address_edge, release_edge, LATE_BASE + 32'(late_points));
++        write_okay(ADDR_IDLE_LIMIT, 32'(IDLE_DEFAULT), "IDLE_LIMIT");
++        $display("run %s seed %0d write after hresetn: %0d points at H1 to H1+%0d and %0d rst_n offsets, %0d ended OKAY and %0d with ERROR, IDLE_LIMIT kept %h in %0d and took the written value in %0d%s",
++                 test_name, seed, late_points, LATE_EDGES - 1, offsets, late_okay, late_error,
++                 32'(IDLE_DEFAULT), late_kept, late_written,
++                 WRITES_COUNTED ? $sformatf(", %0d written more than once", late_twice) : "");
++    endtask
++
++    // ------------------------------------------------------------------------
+     // Mixed traffic
+     // ------------------------------------------------------------------------
+     task automatic test_mixed();
+@@ -2748,6 +2966,270 @@
      endtask
  
      // ------------------------------------------------------------------------
@@ -271,7 +515,7 @@
      // Assertion window
      // ------------------------------------------------------------------------
      // The design's assertions are held off until both power-on resets have
-@@ -2786,6 +3050,8 @@
+@@ -2786,6 +3268,8 @@
              "mixed":         test_mixed();
              "stalls":        test_stalls();
              "saturation":    test_saturation();

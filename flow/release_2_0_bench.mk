@@ -222,16 +222,19 @@ bench-2.0-netlist-demo: $(SIM_CELLS) $(R20_SRC)/applied
 # Tests of the 2.0 repairs on the 1.4 RTL
 # ----------------------------------------------------------------------------
 
-# The page stream runs of the design file and the split bench must each fail
-# on the 1.4 RTL, which 2.0 mends, with every message of its fault
+# The page stream and reset runs of the design file and the split bench must
+# each fail on the 1.4 RTL, which 2.0 mends, with every message of its fault
 # (messages are separated by |).
 R20_REPAIRS_DEMO  := $(CHECKS_DIR)/bench-2.0-repairs-demo
-R20_REPAIR_RUNS    = $(foreach run,$(R20_TOP_RUNS),$(if $(filter +test=ready_phase% +test=ready_drops%,$(run)),$(run)))
+R20_REPAIR_TESTS  := +test=ready_phase% +test=ready_drops% +test=ahb_reset% +test=both_resets%
+R20_REPAIR_RUNS    = $(foreach run,$(R20_TOP_RUNS),$(if $(filter $(R20_REPAIR_TESTS),$(run)),$(run)))
 R20_PRESENT_FILES := $(subst $(R20_SRC)/rtl/,$(R14_SRC)/rtl/,$(R20_TOP_FILES))
 
 R20_REPAIR_SAYS_ready_phase     := beats in the first
 R20_REPAIR_SAYS_ready_drops     := with page_valid low while page_ready was high and pages were waiting
 R20_REPAIR_SAYS_ahb_reset_split := a bridge request followed the fall of hresetn|IDLE_LIMIT reads 00000000 after the AHB reset
+R20_REPAIR_SAYS_ahb_reset       := the hwdata driven after the fall
+R20_REPAIR_SAYS_both_resets     := ended with ERROR, yet IDLE_LIMIT reads|ended with ERROR, and the core side wrote IDLE_LIMIT 2 times
 
 # $(call r20_expect_failure,NAME,LOG) passes when LOG ends without a pass
 # and holds each message of NAME.
@@ -248,8 +251,8 @@ endef
 
 bench-2.0-repairs-demo: $(SIM_CELLS) $(R20_SRC)/applied $(R14_SRC)/applied
 	@rm -rf $(R20_REPAIRS_DEMO)
-	@[ $(words $(R20_REPAIR_RUNS)) -eq 2 ] \
-	    || { echo "bench-2.0-repairs-demo: $(R20_TOP_DESIGN) lists '$(R20_REPAIR_RUNS)', not both page stream runs"; exit 1; }
+	@[ $(words $(R20_REPAIR_RUNS)) -eq 4 ] \
+	    || { echo "bench-2.0-repairs-demo: $(R20_TOP_DESIGN) lists '$(R20_REPAIR_RUNS)', not the two page stream and two reset runs"; exit 1; }
 	@for run in $(R20_REPAIR_RUNS); do \
 	    name=$$(echo $$run | sed 's/^+test=\([a-z_]*\),.*$$/\1/'); dir=$(R20_REPAIRS_DEMO)/$$name; \
 	    mkdir -p $$dir; cp -r tests $$dir/tests; \
@@ -259,6 +262,8 @@ bench-2.0-repairs-demo: $(SIM_CELLS) $(R20_SRC)/applied $(R14_SRC)/applied
 	done
 	$(call r20_expect_failure,ready_phase,$(R20_REPAIRS_DEMO)/ready_phase/ready_phase.log)
 	$(call r20_expect_failure,ready_drops,$(R20_REPAIRS_DEMO)/ready_drops/ready_drops.log)
+	$(call r20_expect_failure,ahb_reset,$(R20_REPAIRS_DEMO)/ahb_reset/ahb_reset.log)
+	$(call r20_expect_failure,both_resets,$(R20_REPAIRS_DEMO)/both_resets/both_resets.log)
 	$(call r20_reset_split,$(R20_REPAIRS_DEMO)/ahb_reset_split,$(R20_PRESENT_FILES))
 	$(call r20_expect_failure,ahb_reset_split,$(R20_REPAIRS_DEMO)/ahb_reset_split/split.log)
 	@echo "bench-2.0-repairs-demo: each new test failed on the 1.4 RTL with its own message, as it must"
@@ -321,19 +326,27 @@ formal-2.0: $(R20_SRC)/applied
 .PHONY: formal-2.0
 
 # The split-edge proof fails on the 1.4 slave, whose WAIT code holds every
-# bit of SEND, at its no_split_send assertion.
+# bit of SEND, at its no_split_send assertion. The 1.4 slave also makes a
+# request while hresetn is low, so the demo runs pdr with --keep-going to
+# solve every assertion rather than stop at the first counterexample.
 R20_SPLIT_DEMO := $(FORMAL_DIR)/release-2.0-demo
 
 formal-2.0-demo: $(R14_SRC)/applied
 	@rm -rf $(R20_SPLIT_DEMO)
 	@mkdir -p $(R20_SPLIT_DEMO)
-	sed 's#^$(R20_SRC)/rtl/#$(R14_SRC)/rtl/#' tests/formal/$(R20_SPLIT_PROOF).sby > $(R20_SPLIT_DEMO)/proof.sby
+	sed -e 's#^$(R20_SRC)/rtl/#$(R14_SRC)/rtl/#' -e 's#^abc pdr$$#abc --keep-going pdr#' \
+	    tests/formal/$(R20_SPLIT_PROOF).sby > $(R20_SPLIT_DEMO)/proof.sby
 	@grep -q '^$(R14_SRC)/rtl/cmp_ahb_slave.sv' $(R20_SPLIT_DEMO)/proof.sby \
 	    || { echo "formal-2.0-demo: the proof does not read the 1.4 slave"; exit 1; }
+	@grep -q '^abc --keep-going pdr$$' $(R20_SPLIT_DEMO)/proof.sby \
+	    || { echo "formal-2.0-demo: the demo proof does not run abc --keep-going pdr"; exit 1; }
 	@sby -f -d $(R20_SPLIT_DEMO)/proof $(R20_SPLIT_DEMO)/proof.sby > $(R20_SPLIT_DEMO)/proof.log 2>&1 || true
 	@if grep -q 'DONE (PASS' $(R20_SPLIT_DEMO)/proof.log; then \
 	    echo "formal-2.0-demo: the split-edge proof passed on the 1.4 slave"; exit 1; fi
-	@grep -m 1 'failed assertion .*no_split_send' $(R20_SPLIT_DEMO)/proof.log \
+	@grep 'failed assertion' $(R20_SPLIT_DEMO)/proof.log | sed 's#.*u_split_props\.\([a-z_]*\) at \(.*\)#formal-2.0-demo: 1.4 slave fails \1 (\2)#'
+	@if grep -q 'failed assertion .*request_from_send' $(R20_SPLIT_DEMO)/proof.log; then \
+	    echo "formal-2.0-demo: the 1.4 request decode does not match the property"; exit 1; fi
+	@grep -q 'failed assertion .*no_split_send' $(R20_SPLIT_DEMO)/proof.log \
 	    || { tail -n 8 $(R20_SPLIT_DEMO)/proof.log; echo "formal-2.0-demo: the proof ended without a split-edge failure"; exit 1; }
 	@echo "formal-2.0-demo: the split-edge proof fails on the 1.4 slave, as it must"
 

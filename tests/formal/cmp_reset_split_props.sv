@@ -7,8 +7,9 @@
 // assertion inside an edge's setup window can leave each bit of the register
 // at either its reset value or its next value. The property takes every next
 // value that the register reaches with hresetn high, every mix of it with
-// the reset value (mask is left free), and shows that a mix makes a request
-// only where the next value does.
+// the reset value (mask is left free), and shows that a mix is SEND only
+// where the next value is. A request must come from SEND and never while
+// hresetn is low.
 module cmp_reset_split_props #(
     parameter logic [2:0] SEND_CODE = 3'b000
 ) (
@@ -50,7 +51,8 @@ module cmp_reset_split_props #(
     assign mix = (state & mask) | (reset_value & ~mask);
 
     always @(*) begin
-        request_is_send: assert (send == (state == SEND_CODE && !core_in_reset));
+        request_from_send: assert (!send || (state == SEND_CODE && !core_in_reset));
+        no_send_in_reset:  assert (!send || hresetn);
         if (started && !past_reset && reset_known)
             no_split_send: assert (mix != SEND_CODE || state == SEND_CODE);
     end
