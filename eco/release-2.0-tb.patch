@@ -1,6 +1,6 @@
 --- a/tb/kotare_cmp_tb.sv
 +++ b/tb/kotare_cmp_tb.sv
-@@ -1992,6 +1992,105 @@
+@@ -1992,6 +1992,157 @@
      // ------------------------------------------------------------------------
      // AHB reset alone
      // ------------------------------------------------------------------------
@@ -103,18 +103,71 @@
 +                 CUT_OLD_VALUE, cut_kept, CUT_NEW_VALUE, cut_written);
 +    endtask
 +
++    // ------------------------------------------------------------------------
++    // No bridge request repeated by an AHB reset
++    // ------------------------------------------------------------------------
++    // Each AHB reset follows a completed CTRL flush, with no bridged transfer
++    // between them, while every lane holds an open page and the idle close is
++    // off. A request toggle that the reset leaves set would repeat the flush.
++    // The second pass makes exactly one bridged transfer after an AHB reset,
++    // so one of the two leaves the toggle set whatever its parity at the first.
++    localparam int REPEAT_PASSES = 2;
++    localparam int REPEAT_WAIT   = 300;
++
++    task automatic test_flush_repeat();
++        longint pages_before;
++        int     pages_after;
++
++        write_okay(ADDR_IDLE_LIMIT, 32'd0, "IDLE_LIMIT");
++        pages_after = 0;
++        for (int pass = 0; pass < REPEAT_PASSES; pass++) begin
++            request_flush(4'hF);
++            wait_drained(3000, "flush before the AHB reset");
++            for (int lane = 0; lane < LANES; lane++)
++                lanes[lane].flush_requests = 0;
++
++            // Open pages
++            for (int lane = 0; lane < LANES; lane++)
++                queue_crossing(lane, 6, KIND_COMPRESS);
++            wait_inputs_idle();
++            wait_cycles(40);
++
++            // AHB reset with no transfer after the flush
++            pages_before = pages_seen;
++            ahb_reset_assert(0.9);
++            ahb_reset_release_after(8);
++            wait_cycles(REPEAT_WAIT);
++            if (pages_seen != pages_before)
++                bench_fail($sformatf("%0d pages closed in the %0d clk cycles after AHB reset %0d of %0d, which followed a completed CTRL flush, with the idle close off and no flush asked for",
++                                     pages_seen - pages_before, REPEAT_WAIT, pass + 1, REPEAT_PASSES));
++            pages_after = pages_after + int'(pages_seen - pages_before);
++        end
++
++        read_expect(ADDR_PAGES_SENT, 32'(pages_sent), "PAGES_SENT after the AHB reset that followed a flush");
++        request_flush(4'hF);
++        wait_drained(3000, "flush after the AHB reset");
++        for (int lane = 0; lane < LANES; lane++) begin
++            if (!lanes[lane].last_flush)
++                bench_fail($sformatf("lane %0d open page after the AHB reset was not closed by the flush that followed", lane));
++            lanes[lane].flush_requests = 0;
++        end
++        $display("run %s seed %0d flush repeat: %0d AHB resets after a CTRL flush with an open page in each of %0d lanes, %0d pages closed in the %0d clk cycles after them",
++                 test_name, seed, REPEAT_PASSES, LANES, pages_after, REPEAT_WAIT);
++    endtask
++
      task automatic test_ahb_reset();
          bit [31:0] data;
          bit        error;
-@@ -2075,6 +2174,7 @@
+@@ -2075,6 +2226,8 @@
          wait_drained(6000, "after the flush requests abandoned by the AHB reset");
          for (int lane = 0; lane < LANES; lane++)
              lanes[lane].flush_requests = 0;
 +        test_write_cut();
++        test_flush_repeat();
          write_okay(ADDR_IDLE_LIMIT, 32'd80, "IDLE_LIMIT");
  
          traffic(10, KIND_COMPRESS);
-@@ -2158,11 +2258,129 @@
+@@ -2158,11 +2311,129 @@
                  read_expect(ADDR_IDLE_LIMIT, 32'(IDLE_DEFAULT), "IDLE_LIMIT after a core reset in a transfer");
              end
          end
@@ -244,7 +297,7 @@
      // Mixed traffic
      // ------------------------------------------------------------------------
      task automatic test_mixed();
-@@ -2748,6 +2966,270 @@
+@@ -2748,6 +3019,270 @@
      endtask
  
      // ------------------------------------------------------------------------
@@ -515,7 +568,7 @@
      // Assertion window
      // ------------------------------------------------------------------------
      // The design's assertions are held off until both power-on resets have
-@@ -2786,6 +3268,8 @@
+@@ -2786,6 +3321,8 @@
              "mixed":         test_mixed();
              "stalls":        test_stalls();
              "saturation":    test_saturation();
