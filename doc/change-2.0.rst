@@ -12,9 +12,9 @@ Kotare-CMP Release 2.0 Timing Closure Plan
 
 Release 2.0 runs the core clock at 1.2 GHz (833.3 ps) with the function,
 register map, pins and outline of release 1.4. It is a drop-in for 1.4 that
-behaves as 1.4 at every port, cycle for cycle, except at the page stream and
-after an assertion of ``hresetn``, where two repairs change the top's RTL
-(section 7). Both levels are laid out again from the 1.4 sources: the lane
+behaves as 1.4 at every port, cycle for cycle, except at the page stream,
+around ``hresetn`` and in one more wait state of a bridged write, where
+four repairs change the top's RTL (section 7). Both levels are laid out again from the 1.4 sources: the lane
 once (``cmp_lane-2.0``), placed four times in a new top
 (``kotare_cmp-2.0``). The bench is the 1.4 bench with a 2.0 patch that adds
 the repairs' tests, with the runs of the 1.0 lane and the 1.4 top.
@@ -200,7 +200,7 @@ signoff/pending with its best figure and the stage that it would need.
 7. Repairs after Layout
 =======================
 
-Two faults that 1.0 to 1.4 share are mended in the 2.0 top's RTL
+Four faults that 1.0 to 1.4 share are mended in the 2.0 top's RTL
 (``eco/release-2.0-rtl.patch``), and the top is laid out again from it by
 the same flow. The lane's RTL and layout do not change. The following table
 gives the repairs.
@@ -212,9 +212,14 @@ An empty page-stream cycle       A read may also go into the register that offer
 after ``page_ready`` rises       its second beat, and commits if that beat is        bench, in both parities and with drops of
                                  accepted in the same cycle (Kotare-CMP Design       one and three cycles
                                  Specification, section 3)
-A second bridged write after an  The transfer state is encoded so that no mix of a   ``ahb_reset_split`` bench, every mix at four
+A second bridged write after an  The transfer state is encoded so that no mix of a   ``ahb_reset_split`` bench, every mix at five
 ``hresetn`` assertion            next state and the reset state is SEND (Design      edges, and the proof ``ahb_reset_split``
                                  Specification, section 5.2)
+A write of the ``hwdata`` that   A write's data is loaded in LOAD and its request    ``ahb_reset`` run, a fall in each of seven
+follows a fall of ``hresetn``    made in SEND one edge later, both stopped by the    data-phase cycles with ``hwdata`` changed
+                                 pin (Design Specification, section 5.2)
+A write after ``hresetn`` rises  The AHB side's synchronizer of the core reset runs  ``both_resets`` run, four address edges by
+that ends with ERROR and acts    through an AHB reset                                29 ``rst_n`` offsets
 ===============================  ==================================================  ============================================
 
 The read is issued without ``page_ready``, so the banks' enables and the
@@ -222,11 +227,11 @@ lanes' write grants depend on registers alone, and ``page_ready`` reaches
 only the commit, which pops the ready queue and marks the capture. A read
 decision that waited for ``page_ready`` would have put the 450 ps port
 budget in front of the bank enables and write grants, the top's worst path
-class. The repair adds no flip-flop, so the top's seven core chains keep
+class. The repairs add no flip-flop, so the top's seven core chains keep
 their 1,000-flop bound. The assertion of ``hresetn`` is asynchronous to the
 checks: the design file gives it as an asynchronous reset, and the sign-off
-configuration lists it as a crossing into its synchronizer and into the
-transfer state. Each new test fails on the 1.4 RTL
+configuration lists it as a crossing into its synchronizer, the transfer
+state and the request and write-data strobes. Each new test fails on the 1.4 RTL
 (``bench-2.0-repairs-demo``, ``formal-2.0-demo``). CI runs early sign-off on
 both 2.0 levels (``make r20-early``) and reads the 2.0 lane's design file.
 

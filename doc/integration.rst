@@ -503,7 +503,7 @@ via layers alone.
 Release 2.0 is the 1.2 GHz grade of 1.4, with both levels laid out again.
 Its register map (ID 0x4B430003), pins, pin table and outline are 1.4's,
 so the chip places it where 1.4 stands, as section 1 and the 1.3 pin table
-give. Every port behaves as on 1.4 except in the two ways below.
+give. Every port behaves as on 1.4 except in the ways below.
 
 - Page stream. In releases 1.0 to 1.4 a page register is read into only
   when it is empty, from the cycle after its beat 1 is accepted, and reads
@@ -518,19 +518,27 @@ give. Every port behaves as on 1.4 except in the two ways below.
   offer and another page waiting, the reader repeats that read on every
   even cycle, so the lanes write in odd cycles alone (Kotare-CMP Interface
   Specification, section 5.4).
-- Assertion of ``hresetn``. In releases 1.0 to 1.4 an assertion within
-  the setup window of an ``hclk`` edge during a core-domain write can leave
-  the AHB slave's transfer state at SEND, the state that makes a bridge
-  request, and so make a second core-domain write of whatever ``hwdata``
-  then holds. In 2.0 SEND is the one state code with bits 2 and 1 both set,
-  so no mix of a next state and the reset state is SEND unless SEND was the
-  next state, and otherwise no request follows the assertion.
+- Assertion of ``hresetn``. In releases 1.0 to 1.4 a core-domain write
+  abandoned by ``hresetn`` in its first data-phase cycle writes the value
+  that ``hwdata`` carries after the fall, and an assertion within the setup
+  window of an ``hclk`` edge can make a second write of it. In 2.0 a write
+  takes its data at the first data-phase edge and makes its request at the
+  second, and the pin stops both, so an abandoned write has no effect or
+  takes effect once with the data that was written. No request is made
+  while ``hresetn`` is low. A core-domain write therefore has up to six wait
+  states in 2.0, one more than on 1.4, and a read five, as on 1.4.
+- Release of ``hresetn`` during a core reset. In releases 1.0 to 1.4 the
+  AHB side reads the core as out of reset for three ``hclk`` cycles after
+  ``hresetn`` rises, so a write in those cycles crosses while the core side
+  is in reset and can end with ERROR yet take effect. In 2.0 the AHB side
+  follows the core reset through ``hresetn``, and a write that ends with
+  ERROR has no effect.
 
-The Kotare-CMP Interface Specification, sections 5.4 and 9.2, states both
-behaviours. Its views are in ``build/handoff/kotare_cmp-2.0``: the top's
+The Kotare-CMP Interface Specification, sections 5.4, 8.1, 9.2 and 9.3,
+states these behaviours. Its views are in ``build/handoff/kotare_cmp-2.0``: the top's
 and the 2.0 lane's GDS, netlist, SPEF, LEF and Liberty at SS, TT and FF, both
 modes' constraints, the spare table and the pin comparison. The following
-table gives what the chip changes for the grade, from run R031.
+table gives what the chip changes for the grade, from run R032.
 
 ================================  ==========================================================
 Item                              Release 2.0
@@ -540,15 +548,15 @@ Crossings, ``rst_n``              Bounded by 833.3 ps. ``rst_n`` keeps 400 ps, n
                                   from ``clk`` at the port in both modes
 Port budgets                      As section 3 in ns. The other ports' 40% is 334 ps
 Timing views                      The 2.0 views alone. A 1.4 view does not time 2.0
-Insertion delay                   Mean 320.2 ps at the top's registers at SS and 183.6 ps
-                                  at FF, the lanes' registers 330.2 to 341.3 and 185.4 to
-                                  195.3 ps (``make r20-checks``, check-clock)
-Power, workload, TT               227.6 mW for the block (est.), 1.19 times 1.4's. Leakage
+Insertion delay                   Mean 342.9 ps at the top's registers at SS and 196.7 ps
+                                  at FF, the lanes' registers 331.9 to 342.1 and 189.7 to
+                                  195.6 ps (``make r20-checks``, check-clock)
+Power, workload, TT               227.9 mW for the block (est.), 1.19 times 1.4's. Leakage
                                   3.2 mW, 1.4%
 Static IR drop                    1.08% at the top and 0.44% in a lane (est.), at 2.4 mW a
                                   bank and 1.8 mW a register file
-Reset race                        The core reset reaches the AHB side 672.9 ps ahead of an
-                                  acknowledge at SS and 743.5 ps at FF (1.4: 862.1 ps at SS)
+Reset race                        The core reset reaches the AHB side 781.3 ps ahead of an
+                                  acknowledge at SS and 800.3 ps at FF (1.4: 862.1 ps at SS)
 ================================  ==========================================================
 
 The hclk and shift clocks, the scan chains and the tester's sequence of

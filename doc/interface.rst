@@ -410,21 +410,24 @@ than 010 gets the ERROR response and has no effect. ``haddr[1:0]``,
 Addresses 0x000 to 0x0FF are in the ``hclk`` domain and complete with no wait
 state, except as section 9.2 gives after ``hresetn``. Addresses 0x100 to
 0xFFF are in the ``clk`` domain and are carried by the register bridge.
-Their transfers have at most five wait states (``hreadyout`` low) while the
-bridge crosses, and then end with OKAY, or with ERROR when the core domain
+A read has at most five wait states (``hreadyout`` low) while the bridge
+crosses, and a write at most five in releases 1.0 to 1.4 and six in release
+2.0. The transfer then ends with OKAY, or with ERROR when the core domain
 is in reset (section 9). An unmapped address reads zero, ignores writes and
 ends with OKAY (after the bridge's wait states, above 0x0FF). ERROR is the
 usual two-cycle response.
 
-The bound of five follows from the bridge's two synchronizers. The request
-leaves the slave at the first ``hclk`` edge after the address phase, and the
-core side takes it, performs the access and returns the acknowledge within
-6 ``clk`` cycles, crossing delays included, which is at most 1.5 ``hclk``
-cycles at a ratio of 4 or more. The acknowledge is therefore sampled cleanly
-by the third ``hclk`` edge after the address phase, leaves its second stage
-at the fourth, and ``hreadyout`` is high again from the fifth. A core reset
-that stops the acknowledge is seen by the slave no later, so the ERROR
-response also starts by the fifth edge.
+The bounds follow from the bridge's two synchronizers. A request leaves the
+slave at the first ``hclk`` edge after the address phase, except that a
+release 2.0 write takes its data at that edge and sends its request at the
+second (section 9.2). The core side takes the request, performs the access
+and returns the acknowledge within 6 ``clk`` cycles, crossing delays
+included, which is at most 1.5 ``hclk`` cycles at a ratio of 4 or more. The
+acknowledge is therefore sampled cleanly by the second ``hclk`` edge after
+the request, leaves its second stage at the third, and ``hreadyout`` is high
+again from the fourth. That is the fifth edge after the address phase, or
+the sixth for a 2.0 write. A core reset that stops the acknowledge is seen
+by the slave no later, so the ERROR response also starts by that edge.
 
 8.2 Register map
 ----------------
@@ -565,12 +568,14 @@ is abandoned. A core-domain write that it abandons may or may not take
 effect, with the data that was written. The core domain keeps its
 configuration and keeps compressing, and no page is lost.
 
-In releases 1.0 to 1.4 an assertion of ``hresetn`` within the setup and hold
-window of an ``hclk`` edge while a core-domain write waits on the bridge can
-also make a second core-domain write, of the value then on ``hwdata``. In
-release 2.0 such an assertion makes a request only when it falls at the edge
-that starts the transfer's own request, so an abandoned write is made at
-most once.
+In release 2.0 the slave takes a write's data at the first ``hclk`` edge of
+its data phase and makes the bridge request at the second. ``hresetn`` low
+at either edge stops that step straight from the pin, as it stops a write
+to SCRATCH. A fall before the second edge therefore abandons the write with
+no effect, and a write whose request was made carries the data taken at the
+first edge, a whole cycle before the fall, whatever ``hwdata`` does after
+it. No request is made while ``hresetn`` is low. Releases 1.0 to 1.4 differ
+here, as their release notes give (Known Faults).
 
 The slave's own synchronized reset ends two ``hclk`` cycles after
 ``hresetn`` rises, at the second rising edge of ``hclk`` at which
@@ -588,14 +593,13 @@ The two resets may overlap in any way. Each still obeys its own minimum
 length, and the state after both have ended is the reset state of the whole
 block.
 
-While ``hresetn`` is asserted the AHB side does not follow the core reset.
-When ``hresetn`` is released while the core domain is in reset, the AHB side
-sees the core reset again from the fourth rising edge of ``hclk`` after
-``hresetn`` rises. A transfer taken before then reads BRIDGE.CORE_RESET as 0,
-and a core-domain transfer is sent across the bridge. It ends with ERROR if
-the core reset is seen at that edge. A write that ends so has no effect, or
-takes effect once or twice with the data that was written if the core reset
-ends while its request is crossing.
+The AHB side follows the core reset while ``hresetn`` is asserted as at any
+other time. After ``hresetn`` is released, each transfer therefore sees the
+core reset as section 9.1 gives. While the AHB side sees the core reset,
+BRIDGE.CORE_RESET reads 1 and a core-domain transfer ends with ERROR and has
+no effect. A core-domain write sent after the AHB side has seen the end of
+the core reset takes effect once and ends with OKAY. Releases 1.0 to 1.4
+differ here, as their release notes give (Known Faults).
 
 10. Performance
 ===============

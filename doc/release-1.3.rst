@@ -173,8 +173,8 @@ spare table's use and the tester's sequence, and
 7. Known Faults
 ===============
 
-Two faults of this release are mended in release 2.0. This release keeps
-its layout and has both:
+Four faults of this release are mended in release 2.0. This release keeps
+its layout and has all four:
 
 - **Empty cycle on the page stream.** A page register is free for a read
   only from the cycle after its second beat is accepted, and reads go out
@@ -192,3 +192,17 @@ its layout and has both:
   turns idle closes off, and a stray CTRL write flushes lanes. The core
   keeps either value through ``hresetn``. The fall must come within tens of
   picoseconds of an edge during a bridged write.
+- **Write of the late hwdata after an AHB reset.** A bridged write's request
+  and data are taken at the first ``hclk`` edge of its data phase whether or
+  not ``hresetn`` is still high. An assertion at any time in that first
+  data-phase cycle therefore makes the core write the value that ``hwdata``
+  carries after the fall, typically 0 from a master in reset, and nothing
+  reports it.
+- **Bridged write after hresetn during a core reset.** While ``hresetn`` is
+  low, the AHB side's copy of the core reset reads "not in reset", and it
+  samples the core reset again only after the AHB reset has ended. A bridged
+  write taken in the first three ``hclk`` cycles after ``hresetn`` rises
+  while ``rst_n`` is still low is then sent while the core side is in reset.
+  If ``rst_n`` rises while it crosses, the write can end with ERROR and still
+  take effect, once or twice, against the Kotare-CMP Interface
+  Specification, section 9.1.

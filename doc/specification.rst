@@ -202,18 +202,24 @@ synchronizer in ``clk``. The core reset reaches each lane through one
 pipeline register at the top and one register inside the lane.
 ``hresetn`` enters a two-stage synchronizer in ``hclk``. Each side of the
 bridge is also reset by the other domain's reset through a synchronizer. The
-AHB slave's transfer state, its local write strobe, ``hreadyout`` and
-``hresp`` are reset by ``hresetn`` itself, which AHB-Lite releases
-synchronously to ``hclk``, so that an access in the first cycle after the
-release is captured.
+AHB side's synchronizer of the core reset is itself not reset by
+``hresetn``, so the slave's first decision after the release sees the core
+reset as it stands, no older than in any other cycle. The AHB slave's
+transfer state, its local write strobe, ``hreadyout`` and ``hresp`` are
+reset by ``hresetn`` itself, which AHB-Lite releases synchronously to
+``hclk``, so that an access in the first cycle after the release is
+captured.
 
 The assertion of ``hresetn`` is asynchronous. At the edge where it falls,
 each bit of the transfer state can take either its reset value or its next
 value. The states are encoded as the following table gives, so that SEND
 alone has bits 2 and 1 both set. No such mix is then SEND unless SEND was
-the next state, and a bridge request never comes from a split edge. The
-proof ``ahb_reset_split`` shows this for every state that the register
-reaches.
+the next state. The request strobe and the write-data load also carry the
+pin, so neither acts at an edge at which ``hresetn`` is low, and a mix that
+gives LOAD loads nothing. The proof ``ahb_reset_split`` shows for every
+state that the register reaches that no mix is SEND unless SEND was next,
+that a request comes only from SEND, and that none is made while
+``hresetn`` is low.
 
 ==============  ======  =====================================================
 State           Code    Meaning
@@ -222,13 +228,21 @@ READY           000     Idle, ``hreadyout`` high (the reset state)
 ERROR_FIRST     001     First cycle of an ERROR response
 ERROR_SECOND    010     Second cycle of an ERROR response
 HOLD            011     Transfer captured during the synchronized reset
+LOAD            100     Bridged write, its data loaded at the next edge
 WAIT            101     Bridge request out, waiting for its acknowledge
-SEND            110     Bridge request in this cycle
+SEND            110     Bridge request made at the next edge
 ==============  ======  =====================================================
+
+A bridged write takes its data from ``hwdata`` in LOAD and makes its
+request one edge later, in SEND. An edge that still makes a request, though
+``hresetn`` fell just ahead of it, therefore carries data taken a whole
+cycle before the fall.
 
 Releases 1.0 to 1.4 encode SEND as 100 and WAIT as 101. A mix of WAIT and
 READY there gives SEND, which can make a second bridged write of whatever
-``hwdata`` holds (Kotare-CMP 1.4 Release Notes, section 7).
+``hwdata`` holds. They also take a write's data and request at one edge
+without regard to the pin, and hold the AHB side's copy of the core reset
+at 0 while ``hresetn`` is low (Kotare-CMP 1.4 Release Notes, section 7).
 
 The minimum reset lengths of the interface specification are derived below.
 
