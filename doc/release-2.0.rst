@@ -13,23 +13,22 @@ Kotare-CMP 2.0 Release Notes
 Kotare-CMP 2.0 is the 1.2 GHz grade of release 1.4: the core clock runs
 at 833.3 ps, and the register map (ID 0x4B430003), pins, pin table and
 outline are 1.4's, so it drops into 1.4's place (Release 2.0 Timing
-Closure Plan). Its top mends two faults that 1.0 to 1.4 share (section 2),
-so it differs from 1.4 at the page stream and after an assertion of
-``hresetn``, and nowhere else. The lane is laid out again from the 1.4
+Closure Plan). Its top mends four faults that 1.0 to 1.4 share (section 2),
+so it differs from 1.4 at the page stream, around ``hresetn`` and in one
+more wait state of a bridged write, and nowhere else. The lane is laid out again from the 1.4
 sources as ``cmp_lane-2.0``, placed four times in ``kotare_cmp-2.0``, which
 is laid out from the 1.4 sources with ``eco/release-2.0-rtl.patch``. The
 bench is the 1.4 bench with ``eco/release-2.0-tb.patch``, which adds the
 repairs' tests.
 
-Both levels were signed off whole on the layouts of commit ``d5996bd``
-(run R031), one at a time: the lane with the release bars, and the top
-with ``--record`` and then with the release bars, last at commit
-``c3512b4`` with the present bench. The verdicts are these, as printed.
+Both levels were signed off whole with the release bars (run R032), one
+at a time: the lane, whose layout is R029's byte for byte, and the top on
+the layout of commit ``d2db3bd`` with the bench and configuration of commit
+``6bbddf4``. The verdicts are these, as printed.
 
 .. code-block:: text
 
    SIGNOFF PASS cmp_lane-2.0: 30 passed; not applicable: antenna, rebuilt, levels, faults
-   SIGNOFF PASS kotare_cmp-2.0: 30 passed; not applicable: antenna, rebuilt, faults, record
    SIGNOFF PASS kotare_cmp-2.0: 31 passed; not applicable: antenna, rebuilt, faults
 
 The whole ``make release``, which signs off the lane and the 1.0 to 1.4
@@ -57,9 +56,16 @@ Page stream                    A read may also go into the register that offers 
                                ``page_ready`` rose (Kotare-CMP Design Specification,
                                section 3)
 AHB slave                      State codes READY 000, ERROR_FIRST 001, ERROR_SECOND 010,
-                               HOLD 011, WAIT 101, SEND 110: an ``hresetn`` assertion
-                               that splits the state makes no second bridged write
-                               (Design Specification, section 5.2)
+                               HOLD 011, LOAD 100, WAIT 101, SEND 110. A bridged write
+                               takes its data in LOAD and makes its request in SEND, and
+                               ``hresetn`` stops both and a SCRATCH write from the pin,
+                               so an abandoned write has no effect or acts once with its
+                               own data. A write has up to six wait states (Design
+                               Specification, section 5.2)
+Register bridge                The AHB side's synchronizer of the core reset runs
+                               through an AHB reset, so a write after ``hresetn`` rises
+                               sees the core reset, and one that ends with ERROR has no
+                               effect
 Lane layout                    New, in the 1.0 lane's outline with its 404 pins
 Top layout                     New, in the 1.0 outline with the 987 pins of 1.3, the 1.3
                                floorplan, 24 chains and the 1.3 plan of 650 spares
@@ -67,9 +73,13 @@ Flow                           Port hold budgets at a reference pin, corner by c
                                no hold delay at ``page_ready``; repair to 40 ps at the
                                top's global routing
 Bench                          ``ready_phase`` and ``ready_drops`` runs, the AHB reset
-                               split bench and the proof ``ahb_reset_split``; the
-                               design file's list keeps 12 runs, and ``crossings`` and
-                               ``escapes`` run in ``make bench-2.0``
+                               split bench and the proof ``ahb_reset_split``. The
+                               ``ahb_reset`` run cuts bridged writes in each data-phase
+                               cycle and resets the AHB side after a flush, and
+                               ``both_resets`` writes after ``hresetn`` at every
+                               ``rst_n`` offset. The design file's list keeps 12 runs,
+                               and ``crossings`` and ``escapes`` run in ``make
+                               bench-2.0``
 Register map                   As 1.4
 =============================  ==========================================================
 
@@ -77,40 +87,43 @@ Register map                   As 1.4
 ==========
 
 The release's targets and figures are given in the following table, from
-R031, with 1.4's beside them.
+R032, with 1.4's beside them.
 
 =========================================  =====================  =====================================
 Target                                     Bound                  Release 2.0
 =========================================  =====================  =====================================
 ``clk`` period                             833.3 ps               833.3 ps (1.4: 1000 ps)
-Setup at SS, functional, lane and top      0 ps                   +51.8 and +31.3 ps (1.4: +48.8 and
+Setup at SS, functional, lane and top      0 ps                   +51.8 and +32.9 ps (1.4: +48.8 and
                                                                   +65.1 ps)
-Setup at SS, shift, top                    0 ps                   +350.9 ps (1.4: +180.4 ps)
-Hold at FF, lane and top                   0 ps                   +8.7 and +10.4 ps (1.4: +10.7 and
+Setup at SS, shift, top                    0 ps                   +339.4 ps (1.4: +180.4 ps)
+Hold at FF, lane and top                   0 ps                   +8.7 and +11.1 ps (1.4: +10.7 and
                                                                   +11.4 ps)
-Flat timing, functional, setup and hold    0 ps                   +30.5 and +8.7 ps
+Flat timing, functional, setup and hold    0 ps                   +32.9 and +8.7 ps
 Stage margins, placement, tree, route      60, 40 and 20 ps       lane +90.1, +45.1, +51.9 ps; top
-                                                                  +85.3, +61.3, +26.2 ps
+                                                                  +52.7 (missed), +41.3, +41.3 ps
 Outline, pins                              1.0 outline, 1.3 pins  unchanged (sign-off ``frozen`` and
                                                                   goals); 987 and 404 pins compared
-SLVT share                                 35%                    4.1% lane, 10.2% top, 5.8% block
+SLVT share                                 35%                    4.1% lane, 8.7% top, 5.4% block
 Lane utilization, channels                 54% band, 12 um        54.5%, 11.664 um
 IR drop, lane and top shares               1.0% and 2.0%          0.44% and 1.08% (est.)
 Throughput                                 8000 objects/kcycle    8000 objects/kcycle
 Latency, uncontended                       20 cycles              17 cycles (1.4: 17)
 Page stream, n pages waiting               2n beats in 2n cycles  met in both phases and after drops
                                                                   (1.4: one empty cycle)
-Bridged writes after ``hresetn`` falls     the transfer's own     proved for every split of the state
+Bridged write as ``hresetn`` falls         none, or once with     28 cuts in 7 data-phase cycles; no
+                                           its own data           request with ``hresetn`` low (proof)
+Bridged write after ``hresetn`` rises,     ERROR with no effect,  116 points; ERROR never with an
+``rst_n`` low                              or OKAY once           effect
 Coverage, lines and branches               1.4's                  100% lane, 99.7% top, as 1.4
 Mutants, all and control                   1.4's                  96.7% and 90.0% at both levels
 Equivalence with the 2.0 RTL               proved                 sign-off equiv and rtl, and the
                                                                   equivalence tool, both levels
 Formal properties                          hold                   four proofs on the 2.0 RTL
 Scan, capture, reset after shift           pass                   24 chains, longest 999; pass
-Spares                                     1.3's plan             26 clusters, 650, worst flop 23.12 um
-Reset race at SS and FF                    recorded               672.9 and 743.5 ps (1.4: 862.1 ps
+Spares                                     1.3's plan             26 clusters, 650, worst flop 23.08 um
+Reset race at SS and FF                    recorded               781.3 and 800.3 ps (1.4: 862.1 ps
                                                                   at SS)
-Power, workload, TT                        against 1.4            227.6 mW block (1.4: 191.5 mW),
+Power, workload, TT                        against 1.4            227.9 mW block (1.4: 191.5 mW),
                                                                   lane 41.0 mW (1.0: 34.7 mW) (est.)
 =========================================  =====================  =====================================
 
@@ -120,13 +133,19 @@ Power, workload, TT                        against 1.4            227.6 mW block
 Each stands in ``signoff/pending``, and the design is not signed off on
 these items.
 
-- The timing model gives ``rst_n`` 161 to 274 ps more setup slack than the
+- The timing model gives ``rst_n`` 163 to 300 ps more setup slack than the
   flat block, as on 1.0 to 1.4, because a model cannot carry a maximum
   delay without clock latency.
-- The RC estimate misses 10% on 174 of 269 lane nets and 1,330 of 1,816 top
-  nets. One lane endpoint lies 27.3 ps from its signed-off slack, and three
-  top endpoints, at banks' write data, lie up to 30.2 ps from theirs, as
-  on 1.0 to 1.4.
+- The RC estimate misses 10% on 174 of 269 lane nets and 1,279 of 1,683
+  top nets. One lane endpoint lies 27.3 ps from its signed-off slack, and
+  ten top endpoints, at a link buffer's head and banks' write data and
+  addresses, lie up to 41.2 ps from theirs, as on 1.0 to 1.4.
+- The top's placement keeps +52.7 ps of setup against the flow's 60 ps
+  margin, on ``page_data`` outputs behind one copy of the page reader's
+  beat select that placement left 38 um from the others. The later stages
+  meet their margins, and sign-off gives these paths +35.0 ps. This is a
+  miss of the project's own stage check (``check-margins-top``), not of
+  sign-off.
 - The misses of 1.0 to 1.4 that do not concern 2.0's layout stand as
   before.
 
@@ -141,13 +160,17 @@ these items.
   too, and the banks draw read power in those cycles.
 - ``ready_phase`` holds a beat 1 for three or four edges only, from one
   reset timing and seed, and ``ready_drops`` does not catch a commit on
-  the previous cycle's ``page_ready``. The AHB reset split bench runs on the RTL alone, splits
-  only the transfer state, and never sees the abandoned write act; the
-  proof covers every split of the state.
-- When ``hresetn`` is released while the core domain is in reset, a
-  transfer in the next four ``hclk`` cycles reads BRIDGE.CORE_RESET as 0
-  and is bridged, and a write so bridged can act twice with its own data
-  (Kotare-CMP Interface Specification, section 9.3). No test covers it.
+  the previous cycle's ``page_ready``. The AHB reset split bench runs on
+  the RTL alone and splits only the transfer state. The proof does not
+  cover the write-data load, which loads nothing in a split LOAD only
+  because it carries the pin.
+- The tests of the ``hresetn`` repairs run one seed, so one phase of
+  ``hclk`` against ``clk``, and their ``hresetn`` pulses are 30.1 ns, a
+  little under 8 cycles. The count of core-side writes that shows a second
+  write of the same value reads the RTL by name, so the sign-off's runs and
+  the netlist runs do not make it. The flush-repeat test covers both
+  parities of the request toggle only while one bridged transfer stands
+  between its two AHB resets.
 - The bench's saturation run reads each counter 0 to 2 times on its way
   to the limit at 833.3 ps, against 27 to 30 at 1.0 GHz, because its reads
   take a fixed number of ``hclk`` cycles. It still reads every counter 7
@@ -156,8 +179,7 @@ these items.
   both corners, where sign-off chooses one a corner, a few ps apart.
 - Paths into and out of the memories are estimates, because the memories
   have a typical view only, with 10% added. Sign-off's worst top path is
-  the page merger's phase into bank 2's write data, +31.3 ps, with two
-  hold buffers on it.
+  a link buffer's head position into bank 4's write data, +32.9 ps.
 - Three of the top's sign-off mutants survive, all in lane logic: lane
   2's header tracking (``header_first``), lane 3's pair merge
   (``merge_pair_bits``) and lane 1's clear of a pending pair after a

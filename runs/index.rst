@@ -86,6 +86,12 @@ R031   d5996bd  2.0 lane    release bars  +51.8 ps     0         +8.7 ps   0    
 R031   d5996bd  2.0 top     sign-off      +31.3 ps     0         +10.4 ps  0         0      SIGNOFF PASS, recorded
 R031   d5996bd  2.0 top     release bars  +31.3 ps     0         +10.4 ps  0         0      SIGNOFF PASS --release
 R031   c3512b4  2.0 top     release bars  +31.3 ps     0         +10.4 ps  0         0      SIGNOFF PASS, held-beat bench
+R032   4ee1cc3  2.0 top     final         +28.4 ps     0         +9.3 ps   0         n/a    first form, hwdata held 126.7 ps
+R032   d2db3bd  2.0 top     placement     +52.7 ps     0         n/a       n/a       n/a    stage margin 60 ps missed
+R032   d2db3bd  2.0 top     global route  +41.3 ps     0         +11.2 ps  0         n/a    LOAD before SEND, 82.8%
+R032   d2db3bd  2.0 top     sign-off      +32.9 ps     0         +11.1 ps  0         0      recorded, levels failed
+R032   c1c2251  2.0 lane    release bars  +51.8 ps     0         +8.7 ps   0         0      SIGNOFF PASS --release, same DEF
+R032   c1c2251  2.0 top     release bars  +32.9 ps     0         +11.1 ps  0         0      SIGNOFF PASS --release
 =====  =======  ==========  ============  ===========  ========  ========  ========  =====  ==============================
 
 2. RTL Freeze
