@@ -260,9 +260,11 @@ Run                                        Figure                               
 7. Continuous Integration
 =========================
 
-A clean clone of commit ``0497995`` with an empty ``HOME`` passed all 27
-steps of CI in 18.7 minutes. The later commits change the sign-off
-configuration's reason text, the run record and the documents.
+A clean clone with an empty ``HOME`` passed all 27 steps of CI at commit
+``0497995`` in 18.7 minutes, and at commit ``d1bc418``, which adds the
+sign-off configuration's reason text, the open item and the documents, in
+14.5 minutes on a quieter machine. The later commit changes only this
+record.
 
 8. Not Checked
 ==============
