@@ -1,6 +1,21 @@
 --- a/tb/kotare_cmp_tb.sv
 +++ b/tb/kotare_cmp_tb.sv
-@@ -1992,6 +1992,157 @@
+@@ -1002,6 +1002,14 @@
+         hresetn = 1'b1;
+     endtask
+ 
++    // A fall between two hclk edges is released at the ninth edge after it,
++    // so that hresetn stays low for the specified 8 whole hclk cycles.
++    localparam int AHB_RESET_CYCLES = 8;
++
++    task automatic ahb_reset_release_full();
++        ahb_reset_release_after(AHB_RESET_CYCLES + 1);
++    endtask
++
+     // The AHB reset is released first and the core reset 32 clk cycles
+     // later, both from time 0. The releases run in sequence because a fork
+     // here is split apart by Verilator's function splitting and fails to
+@@ -1992,6 +2000,157 @@
      // ------------------------------------------------------------------------
      // AHB reset alone
      // ------------------------------------------------------------------------
@@ -55,7 +70,7 @@
 +                in_write = !ahb_list[0].done;
 +                hresetn  = 1'b0;
 +                hwdata   = fall_word;
-+                ahb_reset_release_after(8);
++                ahb_reset_release_full();
 +            end
 +        join
 +        where = $sformatf("hresetn fell %.1f ns after the edge that starts data-phase cycle %0d of the IDLE_LIMIT write of %h, with hwdata then %h",
@@ -135,7 +150,7 @@
 +            // AHB reset with no transfer after the flush
 +            pages_before = pages_seen;
 +            ahb_reset_assert(0.9);
-+            ahb_reset_release_after(8);
++            ahb_reset_release_full();
 +            wait_cycles(REPEAT_WAIT);
 +            if (pages_seen != pages_before)
 +                bench_fail($sformatf("%0d pages closed in the %0d clk cycles after AHB reset %0d of %0d, which followed a completed CTRL flush, with the idle close off and no flush asked for",
@@ -158,7 +173,7 @@
      task automatic test_ahb_reset();
          bit [31:0] data;
          bit        error;
-@@ -2075,6 +2226,8 @@
+@@ -2075,6 +2234,8 @@
          wait_drained(6000, "after the flush requests abandoned by the AHB reset");
          for (int lane = 0; lane < LANES; lane++)
              lanes[lane].flush_requests = 0;
@@ -167,7 +182,7 @@
          write_okay(ADDR_IDLE_LIMIT, 32'd80, "IDLE_LIMIT");
  
          traffic(10, KIND_COMPRESS);
-@@ -2158,11 +2311,129 @@
+@@ -2158,11 +2319,129 @@
                  read_expect(ADDR_IDLE_LIMIT, 32'(IDLE_DEFAULT), "IDLE_LIMIT after a core reset in a transfer");
              end
          end
@@ -226,7 +241,7 @@
 +        write_okay(ADDR_IDLE_LIMIT, LATE_PRIOR, "IDLE_LIMIT");
 +        core_reset_assert(0.43);
 +        ahb_reset_assert(0.9);
-+        ahb_reset_release_after(8);
++        ahb_reset_release_full();
 +
 +        // Write against the release of rst_n
 +        writes_before = idle_limit_writes;
@@ -297,7 +312,7 @@
      // Mixed traffic
      // ------------------------------------------------------------------------
      task automatic test_mixed();
-@@ -2748,6 +3019,270 @@
+@@ -2748,6 +3027,270 @@
      endtask
  
      // ------------------------------------------------------------------------
@@ -568,7 +583,7 @@
      // Assertion window
      // ------------------------------------------------------------------------
      // The design's assertions are held off until both power-on resets have
-@@ -2786,6 +3321,8 @@
+@@ -2786,6 +3329,8 @@
              "mixed":         test_mixed();
              "stalls":        test_stalls();
              "saturation":    test_saturation();

@@ -305,9 +305,11 @@ report-reset-race-2.0: $(TECH)
 
 # Every proof of 1.0 and 1.4, and the 2.0 proof of the AHB slave's split
 # reset edge, with its RTL files taken from the 2.0 copy. Each proof's file
-# list must name the copy, or the target fails.
+# list must name the copy, and the split proof must read the write-data load
+# properties, or the target fails.
 R20_FORMAL_DIR    := $(FORMAL_DIR)/release-2.0
 R20_SPLIT_PROOF   := ahb_reset_split
+R20_LOAD_PROPS    := cmp_load_wdata_props.sv
 R20_FORMAL_PROOFS := $(FORMAL_PROOFS) $(R14_FORMAL_PROOF) $(R20_SPLIT_PROOF)
 
 formal-2.0: $(R20_SRC)/applied
@@ -318,6 +320,8 @@ formal-2.0: $(R20_SRC)/applied
 	        > $(R20_FORMAL_DIR)/$$proof.sby; \
 	    if grep -q '^rtl/\|^$(R14_SRC)/' $(R20_FORMAL_DIR)/$$proof.sby || ! grep -q '^$(R20_SRC)/rtl/' $(R20_FORMAL_DIR)/$$proof.sby; then \
 	        echo "FAIL  $$proof: its files do not all come from $(R20_SRC)"; failed=1; continue; fi; \
+	    if [ $$proof = $(R20_SPLIT_PROOF) ] && ! grep -q '^read_slang .* $(R20_LOAD_PROPS)' $(R20_FORMAL_DIR)/$$proof.sby; then \
+	        echo "FAIL  $$proof: it does not read $(R20_LOAD_PROPS)"; failed=1; continue; fi; \
 	    sby -f -d $(R20_FORMAL_DIR)/$$proof $(R20_FORMAL_DIR)/$$proof.sby > $(R20_FORMAL_DIR)/$$proof.log 2>&1 || true; \
 	    if grep -q 'DONE (PASS' $(R20_FORMAL_DIR)/$$proof.log; then echo "pass  $$proof"; \
 	    else echo "FAIL  $$proof"; tail -n 8 $(R20_FORMAL_DIR)/$$proof.log; failed=1; fi; \
@@ -328,14 +332,18 @@ formal-2.0: $(R20_SRC)/applied
 # The split-edge proof fails on the 1.4 slave, whose WAIT code holds every
 # bit of SEND, at its no_split_send assertion. The 1.4 slave also makes a
 # request while hresetn is low, so the demo runs pdr with --keep-going to
-# solve every assertion rather than stop at the first counterexample.
+# solve every assertion rather than stop at the first counterexample. The
+# 1.4 slave has no write-data load, so the load properties are left out.
 R20_SPLIT_DEMO := $(FORMAL_DIR)/release-2.0-demo
 
 formal-2.0-demo: $(R14_SRC)/applied
 	@rm -rf $(R20_SPLIT_DEMO)
 	@mkdir -p $(R20_SPLIT_DEMO)
 	sed -e 's#^$(R20_SRC)/rtl/#$(R14_SRC)/rtl/#' -e 's#^abc pdr$$#abc --keep-going pdr#' \
+	    -e '\#^tests/formal/$(R20_LOAD_PROPS)$$#d' -e '/^read_slang /s# $(R20_LOAD_PROPS)##' \
 	    tests/formal/$(R20_SPLIT_PROOF).sby > $(R20_SPLIT_DEMO)/proof.sby
+	@if grep -v '^#' $(R20_SPLIT_DEMO)/proof.sby | grep -q '$(R20_LOAD_PROPS)'; then \
+	    echo "formal-2.0-demo: the proof on the 1.4 slave still reads $(R20_LOAD_PROPS)"; exit 1; fi
 	@grep -q '^$(R14_SRC)/rtl/cmp_ahb_slave.sv' $(R20_SPLIT_DEMO)/proof.sby \
 	    || { echo "formal-2.0-demo: the proof does not read the 1.4 slave"; exit 1; }
 	@grep -q '^abc --keep-going pdr$$' $(R20_SPLIT_DEMO)/proof.sby \
