@@ -15,16 +15,17 @@ at 833.3 ps, and the register map (ID 0x4B430003), pins, pin table and
 outline are 1.4's, so it drops into 1.4's place (Release 2.0 Timing
 Closure Plan). Its top mends four faults that 1.0 to 1.4 share (section 2),
 so it differs from 1.4 at the page stream, around ``hresetn`` and in one
-more wait state of a bridged write, and nowhere else. The lane is laid out again from the 1.4
-sources as ``cmp_lane-2.0``, placed four times in ``kotare_cmp-2.0``, which
-is laid out from the 1.4 sources with ``eco/release-2.0-rtl.patch``. The
+more wait state of a bridged write, and nowhere else. The lane is laid
+out again from the 1.4 sources as ``cmp_lane-2.0``, placed four times in
+``kotare_cmp-2.0``, which is laid out from the 1.4 sources with
+``eco/release-2.0-rtl.patch``. The
 bench is the 1.4 bench with ``eco/release-2.0-tb.patch``, which adds the
 repairs' tests.
 
 Both levels were signed off whole with the release bars (run R032), one
 at a time: the lane, whose layout is R029's byte for byte, and the top on
-the layout of commit ``d2db3bd`` with the bench and configuration of commit
-``6bbddf4``. The verdicts are these, as printed.
+the layout of commit ``d2db3bd``, both with the bench and configuration of
+commit ``27311f9``. The verdicts are these, as printed.
 
 .. code-block:: text
 
@@ -161,12 +162,10 @@ these items.
 - ``ready_phase`` holds a beat 1 for three or four edges only, from one
   reset timing and seed, and ``ready_drops`` does not catch a commit on
   the previous cycle's ``page_ready``. The AHB reset split bench runs on
-  the RTL alone and splits only the transfer state. The proof does not
-  cover the write-data load, which loads nothing in a split LOAD only
-  because it carries the pin.
+  the RTL alone and splits only the transfer state.
 - The tests of the ``hresetn`` repairs run one seed, so one phase of
-  ``hclk`` against ``clk``, and their ``hresetn`` pulses are 30.1 ns, a
-  little under 8 cycles. The count of core-side writes that shows a second
+  ``hclk`` against ``clk``. The bench's older tests hold ``hresetn`` a
+  little under 8 cycles (28.2 to 31.2 ns). The count of core-side writes that shows a second
   write of the same value reads the RTL by name, so the sign-off's runs and
   the netlist runs do not make it. The flush-repeat test covers both
   parities of the request toggle only while one bridged transfer stands

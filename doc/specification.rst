@@ -218,8 +218,8 @@ the next state. The request strobe and the write-data load also carry the
 pin, so neither acts at an edge at which ``hresetn`` is low, and a mix that
 gives LOAD loads nothing. The proof ``ahb_reset_split`` shows for every
 state that the register reaches that no mix is SEND unless SEND was next,
-that a request comes only from SEND, and that none is made while
-``hresetn`` is low.
+that a request comes only from SEND and a data load only from LOAD, and
+that neither is made while ``hresetn`` is low.
 
 ==============  ======  =====================================================
 State           Code    Meaning

@@ -114,10 +114,13 @@ The top was first signed off with ``--record``, which wrote its rows to
 ``runs/signoff.csv`` (setup, hold, cells, area, wire length and power
 moved) and failed ``levels``, because the lane's report predates the top's
 new RTL files. The lane was then signed off with the release bars, and the
-top with the release bars on the final bench (commit ``c1c2251``), and
+top with the release bars (commit ``c1c2251``). The top was signed off
 again at commit ``6bbddf4``, whose configuration states the kept form in
-its reason for the ``hresetn`` crossing, with the same verdict and
-figures. The verdict lines are these, as printed.
+its reason for the ``hresetn`` crossing, and both levels once more at
+commit ``27311f9``, whose bench holds the new tests' ``hresetn`` for 8
+full cycles and whose proof covers the write-data load. Every release-bar
+run gave the same verdict and figures. The verdict lines are these, as
+printed.
 
 .. code-block:: text
 
@@ -207,15 +210,16 @@ starts each of seven data-phase cycles of an IDLE_LIMIT write, with
 ``hwdata`` changed at the fall to 0 or to a random word (28 points).
 ``both_resets`` releases ``hresetn`` first and writes IDLE_LIMIT at H1 to
 H1+3 with ``rst_n`` released after each of 29 ``clk`` edges (116 points),
-and checks that a write ending with ERROR had no effect. The following
-table gives their results.
+and checks that a write ending with ERROR had no effect. Each holds
+``hresetn`` low for at least 8 ``hclk`` cycles (34.1 to 35.2 ns). The
+following table gives their results.
 
 =======================  ==========================================  ==========================================
 Run                      2.0 RTL of R031                             2.0 RTL of R032
 =======================  ==========================================  ==========================================
 ``ahb_reset``, cut       4 mismatches, all in data-phase cycle 1     pass: 20 abandoned, 8 kept 0x1234, 20 took
                                                                      0x0F0F
-``both_resets``          48 mismatches: 26 ERROR yet written, 22     pass: 15 OKAY and written once, 101 ERROR
+``both_resets``          49 mismatches: 26 ERROR yet written, 23     pass: 17 OKAY and written once, 99 ERROR
                          written twice                               with no effect
 =======================  ==========================================  ==========================================
 
@@ -225,7 +229,7 @@ The lines of the summary are these.
 
    run ahb_reset seed 9 write cut: 28 points in data-phase cycles 1 to 7, 24 abandoned in cycles 1 to 6, 4 ended OKAY and 0 with ERROR before the fall, IDLE_LIMIT kept 00001234 in 8 and took 00000f0f in 20
    run ahb_reset seed 9 flush repeat: 2 AHB resets after a CTRL flush with an open page in each of 4 lanes, 0 pages closed in the 300 clk cycles after them
-   run both_resets seed 10 write after hresetn: 116 points at H1 to H1+3 and 29 rst_n offsets, 15 ended OKAY and 101 with ERROR, IDLE_LIMIT kept 00000040 in 101 and took the written value in 15, 0 written more than once
+   run both_resets seed 10 write after hresetn: 116 points at H1 to H1+3 and 29 rst_n offsets, 17 ended OKAY and 99 with ERROR, IDLE_LIMIT kept 00000040 in 99 and took the written value in 17, 0 written more than once
 
 On the 1.4 RTL both runs fail with the new messages
 (``bench-2.0-repairs-demo``), for example:
@@ -236,10 +240,12 @@ On the 1.4 RTL both runs fail with the new messages
    both_resets: cycle 17680: write of 0000010c to IDLE_LIMIT at H1+0, rst_n released after clk edge 12 from the rise of hresetn: ended with ERROR, yet IDLE_LIMIT reads 0000010c, expected the reset value 00000040
 
 The split-edge proof now asserts that a request comes only from SEND and
-that none is made while ``hresetn`` is low, besides ``no_split_send``. Its
-1.4 demonstration runs pdr with ``--keep-going``, since the 1.4 slave fails
-the new ``no_send_in_reset`` first. Both new assertions fail on a one-line
-edited copy of the 2.0 slave.
+that none is made while ``hresetn`` is low, besides ``no_split_send``, and
+the same of the write-data load and LOAD (``cmp_load_wdata_props``, bound
+on its own because the 1.4 slave has no such load). Its 1.4 demonstration
+leaves the load properties out and runs pdr with ``--keep-going``, since
+the 1.4 slave fails the new ``no_send_in_reset`` first. Each new assertion
+fails on a one-line edited copy of the 2.0 slave.
 
 The following table gives the other 2.0 runs on these layouts.
 
@@ -273,13 +279,10 @@ record.
   bridge by RTL name, under ``BENCH_RTL``, so the sign-off's runs and the
   netlist runs do not make it. A second write of the same value shows at no
   port.
-- Each new test runs one seed, so one phase of ``hclk`` against ``clk``.
-  Their ``hresetn`` pulses are 8 edges from a mid-cycle fall, 30.1 ns, a
-  little under the specified 8 cycles, and the 29th ``rst_n`` offset falls
-  just past 24 ns.
-- The proof does not cover the write-data load: a mix that gives LOAD loads
-  nothing only because ``load_wdata`` carries the pin, which the bench's
-  cut writes exercise and no proof shows.
+- Each new test runs one seed, so one phase of ``hclk`` against ``clk``,
+  and the 29th ``rst_n`` offset falls just past 24 ns. The older tests'
+  ``hresetn`` pulses stay a little under 8 cycles (28.2 and 28.6 ns at
+  power-on, 31.2 ns in the ``both_resets`` loop).
 - The flush-repeat test counts on one bridged transfer between its two AHB
   resets to cover both parities of the toggle.
 - The whole ``make release`` was not run.

@@ -92,6 +92,8 @@ R032   d2db3bd  2.0 top     global route  +41.3 ps     0         +11.2 ps  0    
 R032   d2db3bd  2.0 top     sign-off      +32.9 ps     0         +11.1 ps  0         0      recorded, levels failed
 R032   c1c2251  2.0 lane    release bars  +51.8 ps     0         +8.7 ps   0         0      SIGNOFF PASS --release, same DEF
 R032   c1c2251  2.0 top     release bars  +32.9 ps     0         +11.1 ps  0         0      SIGNOFF PASS --release
+R032   27311f9  2.0 lane    release bars  +51.8 ps     0         +8.7 ps   0         0      SIGNOFF PASS, final bench
+R032   27311f9  2.0 top     release bars  +32.9 ps     0         +11.1 ps  0         0      SIGNOFF PASS, final bench
 =====  =======  ==========  ============  ===========  ========  ========  ========  =====  ==============================
 
 2. RTL Freeze
