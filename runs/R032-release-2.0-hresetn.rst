@@ -266,11 +266,16 @@ Run                                        Figure                               
 7. Continuous Integration
 =========================
 
-A clean clone with an empty ``HOME`` passed all 27 steps of CI at commit
-``0497995`` in 18.7 minutes, and at commit ``d1bc418``, which adds the
-sign-off configuration's reason text, the open item and the documents, in
-14.5 minutes on a quieter machine. The later commit changes only this
-record.
+A clean clone with an empty ``HOME`` passed all 27 steps of CI at each
+commit below. The commit after the last changes only this record.
+
+===========  ==========================================================  ========  =======
+Commit       Change                                                      Time      Result
+===========  ==========================================================  ========  =======
+``0497995``  the repairs, their tests and the documents                  18.7 min  27 pass
+``d1bc418``  the crossing's reason, the open item and the run record     14.5 min  27 pass
+``841f59d``  the load proof and full-length ``hresetn`` pulses           14.6 min  27 pass
+===========  ==========================================================  ========  =======
 
 8. Not Checked
 ==============
