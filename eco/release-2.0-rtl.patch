@@ -1,14 +1,15 @@
 --- a/rtl/cmp_ahb_slave.sv
 +++ b/rtl/cmp_ahb_slave.sv
-@@ -22,6 +22,7 @@
+@@ -22,6 +22,8 @@
  
      // register bridge
      output logic        send,
++    output logic        load_request,
 +    output logic        load_wdata,
      output logic [9:0]  send_address,
      output logic        send_write,
      output logic [31:0] send_wdata,
-@@ -37,13 +38,20 @@
+@@ -37,13 +39,20 @@
      localparam logic [9:0] SCRATCH = 10'h001;
      localparam logic [9:0] BRIDGE  = 10'h002;
  
@@ -35,7 +36,7 @@
      } state_t;
  
      state_t state;
-@@ -87,6 +95,8 @@
+@@ -87,6 +96,8 @@
              dispatch_state = READY;
          end else if (core_in_reset) begin
              dispatch_state = ERROR_FIRST;
@@ -44,7 +45,7 @@
          end else begin
              dispatch_state = SEND;
          end
-@@ -124,6 +134,9 @@
+@@ -124,6 +135,9 @@
                  ERROR_FIRST: begin
                      state <= ERROR_SECOND;
                  end
@@ -54,7 +55,7 @@
                  SEND: begin
                      state <= core_in_reset ? ERROR_FIRST : WAIT;
                  end
-@@ -147,7 +160,12 @@
+@@ -147,7 +161,19 @@
      // ------------------------------------------------------------------------
      // Bridge request
      // ------------------------------------------------------------------------
@@ -63,12 +64,19 @@
 +    // request is made one edge later, in SEND. hresetn stops both straight
 +    // from the pin, so a request that an edge still makes carries data taken
 +    // a whole cycle before, when hwdata was the master's write data.
++    //
++    // At the request edge the pin reaches only the request toggle. The
++    // request's address and direction are loaded in SEND whatever the pin,
++    // so a fall of hresetn at that edge, which may reach each flop before or
++    // after its setup time, either stops the toggle or lets it flip with the
++    // transfer's own address, direction and data.
 +    assign load_wdata   = (state == LOAD) && !core_in_reset && hresetn;
-+    assign send         = (state == SEND) && !core_in_reset && hresetn;
++    assign load_request = (state == SEND) && !core_in_reset;
++    assign send         = load_request && hresetn;
      assign send_address = captured_address;
      assign send_write   = captured_write;
      assign send_wdata   = hwdata;
-@@ -155,12 +173,14 @@
+@@ -155,12 +181,14 @@
      // ------------------------------------------------------------------------
      // Local registers
      // ------------------------------------------------------------------------
@@ -86,15 +94,16 @@
      end
 --- a/rtl/cmp_bridge_ahb.sv
 +++ b/rtl/cmp_bridge_ahb.sv
-@@ -17,6 +17,7 @@
+@@ -17,6 +17,8 @@
  
      // slave
      input  logic        send,
++    input  logic        load_request,
 +    input  logic        load_wdata,
      input  logic [9:0]  send_address,
      input  logic        send_write,
      input  logic [31:0] send_wdata,
-@@ -29,9 +30,12 @@
+@@ -29,9 +31,12 @@
      // ------------------------------------------------------------------------
      logic bridge_reset;
  
@@ -108,8 +117,15 @@
          .d   (core_reset),
          .q   (core_in_reset)
      );
-@@ -53,7 +57,12 @@
-         if (send) begin
+@@ -49,11 +54,18 @@
+         end
+     end
+ 
++    // The address and direction are loaded without the hresetn term that
++    // send carries, so the pin decides only the toggle at the request edge.
+     always_ff @(posedge hclk) begin
+-        if (send) begin
++        if (load_request) begin
              request_address <= send_address;
              request_write   <= send_write;
 -            request_wdata   <= send_wdata;
@@ -205,26 +221,29 @@
          .bank_rdata  (bank_rdata),
          .page_valid  (page_valid),
          .page_ready  (page_ready),
-@@ -366,6 +368,7 @@
+@@ -366,6 +368,8 @@
      logic        acknowledge_toggle;
      logic [31:0] core_read_data;
      logic        send;
++    logic        load_request;
 +    logic        load_wdata;
      logic [9:0]  send_address;
      logic        send_write;
      logic [31:0] send_wdata;
-@@ -399,6 +402,7 @@
+@@ -399,6 +403,8 @@
          .request_write      (request_write),
          .request_wdata      (request_wdata),
          .send               (send),
++        .load_request       (load_request),
 +        .load_wdata         (load_wdata),
          .send_address       (send_address),
          .send_write         (send_write),
          .send_wdata         (send_wdata),
-@@ -424,6 +428,7 @@
+@@ -424,6 +430,8 @@
          .hrdata         (hrdata),
          .hresp          (hresp),
          .send           (send),
++        .load_request   (load_request),
 +        .load_wdata     (load_wdata),
          .send_address   (send_address),
          .send_write     (send_write),
