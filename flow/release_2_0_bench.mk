@@ -98,9 +98,10 @@ define r20_latency
 	    +seed=1 +period_ns=$(R20_PERIOD_NS) +bound=$(2)) || true
 endef
 
-# AHB reset split across the slave's transfer state. The bench deposits into
-# that register by its RTL name, so it runs on the RTL alone and is not in
-# the design file.
+# AHB reset split across the slave's transfer state, and across the flops
+# that hresetn reaches at each data-phase edge of a bridged transfer. The
+# bench deposits into those registers by their RTL names, so it runs on the
+# RTL alone and is not in the design file.
 R20_SPLIT_DIR   := $(CHECKS_DIR)/reset-split-2.0
 R20_SPLIT_FILES := $(addprefix $(R20_SRC)/tb/,cmp_model_pkg.sv cmp_bench_pkg.sv ahb_reset_split_tb.sv)
 
@@ -121,7 +122,7 @@ r20_split_verdict = grep '^run ahb_reset_split' $(1)/split.log || { tail -n 20 $
 bench-2.0-reset-split: $(SIM_CELLS) $(R20_SRC)/applied
 	$(call r20_reset_split,$(R20_SPLIT_DIR),$(R20_TOP_FILES))
 	@$(call r20_split_verdict,$(R20_SPLIT_DIR),bench-2.0-reset-split)
-	@echo "bench-2.0-reset-split: no mix of the transfer state at an AHB reset leaves a second request or an unwritten IDLE_LIMIT"
+	@echo "bench-2.0-reset-split: no mix of the flops that an AHB reset splits leaves a second request, a request with stale fields or a lost IDLE_LIMIT"
 
 bench-2.0: $(SIM_CELLS) $(R20_SRC)/applied
 	@$(call r20_run_bench,$(R20_BENCH_DIR),$(R20_TOP_FILES) $(R20_BENCH_FILES),$(R20_BENCH_RUNS),BENCH_RTL)
@@ -159,7 +160,8 @@ define r20_bench_fault
 endef
 
 bench-2.0-demo: $(SIM_CELLS) $(R20_SRC)/applied $(R13_SRC)/applied \
-                $(foreach fault,$(R14_BENCH_FAULTS),tests/cases/$(fault).patch) bench-2.0-repairs-demo
+                $(foreach fault,$(R14_BENCH_FAULTS),tests/cases/$(fault).patch) bench-2.0-repairs-demo \
+                bench-2.0-split-demo
 	@rm -rf $(R20_BENCH_DEMO)
 	$(foreach fault,$(R14_BENCH_FAULTS),$(call r20_bench_fault,$(fault),$(R20_SRC)/rtl,tests/cases/$(fault).patch))
 	$(call r20_bench_fault,release-1.3,$(R13_SRC)/rtl,)
@@ -177,6 +179,30 @@ bench-2.0-demo: $(SIM_CELLS) $(R20_SRC)/applied $(R13_SRC)/applied \
 	@grep -m 3 'above 12' $(R20_BENCH_DEMO)/latency/latency.log \
 	    || { tail -n 5 $(R20_BENCH_DEMO)/latency/latency.log; echo "bench-2.0-demo: the latency run failed without a bound message"; exit 1; }
 	@echo "bench-2.0-demo: every faulty design and the lowered bound failed, as they must"
+
+# The split bench fails on a copy of the 2.0 RTL whose bridge loads the
+# request's address and direction with send, and so with the hresetn term,
+# and it must fail with the request-edge message.
+R20_SPLIT_FAULT      := request_fields_on_pin
+R20_SPLIT_FAULT_DEMO := $(CHECKS_DIR)/bench-2.0-split-demo
+R20_SPLIT_FAULT_SAYS := the request toggle flipped with
+R20_SPLIT_FAULT_RTL   = $(subst $(R20_SRC)/rtl/,$(R20_SPLIT_FAULT_DEMO)/rtl/,$(R20_TOP_FILES))
+
+bench-2.0-split-demo: $(SIM_CELLS) $(R20_SRC)/applied tests/cases/$(R20_SPLIT_FAULT).patch
+	@rm -rf $(R20_SPLIT_FAULT_DEMO)
+	@mkdir -p $(R20_SPLIT_FAULT_DEMO)
+	@cp -r $(R20_SRC)/rtl $(R20_SPLIT_FAULT_DEMO)/rtl
+	@patch -d $(R20_SPLIT_FAULT_DEMO) -p1 -s < tests/cases/$(R20_SPLIT_FAULT).patch
+	$(call r20_reset_split,$(R20_SPLIT_FAULT_DEMO)/split,$(R20_SPLIT_FAULT_RTL))
+	@if [ "$$(grep -v '^\s*$$' $(R20_SPLIT_FAULT_DEMO)/split/split.log | tail -n 1)" = "BENCH PASS" ]; then \
+	    echo "bench-2.0-split-demo: $(R20_SPLIT_FAULT) passed the AHB reset split bench"; exit 1; fi
+	@grep '^run ahb_reset_split' $(R20_SPLIT_FAULT_DEMO)/split/split.log
+	@grep -m 3 '^BENCH FAIL .*$(R20_SPLIT_FAULT_SAYS)' $(R20_SPLIT_FAULT_DEMO)/split/split.log \
+	    || { tail -n 5 $(R20_SPLIT_FAULT_DEMO)/split/split.log; \
+	         echo "bench-2.0-split-demo: $(R20_SPLIT_FAULT) failed without '$(R20_SPLIT_FAULT_SAYS)'"; exit 1; }
+	@echo "bench-2.0-split-demo: $(R20_SPLIT_FAULT) failed the request-edge split, as it must"
+
+.PHONY: bench-2.0-split-demo
 
 # ----------------------------------------------------------------------------
 # Saturation on the final top netlist
