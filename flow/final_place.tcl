@@ -16,8 +16,15 @@ if {$design eq "cmp_lane"} {
 # Placement after stitching
 # ----------------------------------------------------------------------------
 
+# A release may have timing-driven placement reweight a larger share of the
+# worst nets than the placer's default 10%.
+set timing_options {}
+if {[info exists timing_nets_percentage]} {
+    lappend timing_options -timing_driven_nets_percentage $timing_nets_percentage
+}
+
 set_placement_padding -global -left $cell_padding -right $cell_padding
-global_placement -incremental -timing_driven -routability_driven -density $density
+global_placement -incremental -timing_driven -routability_driven -density $density {*}$timing_options
 
 # The top's cells are legalized inside the fence of the first placement,
 # which is then lifted, so that the port buffers and the outer lanes' link

@@ -27,6 +27,13 @@ if {$design eq "kotare_cmp"} {
     # their hold is +30.8 ps at FF before any repair (R028).
     set port_hold_ports {}
 
+    # With the placer's default share of reweighted nets (10%), the page_data
+    # output paths were not reweighted, and the last stages of some were
+    # placed away from their pins. The inverter of page_data[8] stood 28 um
+    # below its mux, with the pin 70 um above, and placement kept +57.4 ps
+    # against its 60 ps margin. With the worst 20% reweighted it kept +70.7 ps.
+    set timing_nets_percentage 20
+
     # The link buffers' and page merger's paths into the banks lose about
     # 10 ps from global routing to extraction (R029), so repair at global
     # routing aims at 40 ps.
