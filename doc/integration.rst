@@ -524,8 +524,10 @@ give. Every port behaves as on 1.4 except in the ways below.
   window of an ``hclk`` edge can make a second write of it. In 2.0 a write
   takes its data at the first data-phase edge and makes its request at the
   second, and the pin stops both, so an abandoned write has no effect or
-  takes effect once with the data that was written. No request is made
-  while ``hresetn`` is low. A core-domain write therefore has up to six wait
+  takes effect once with the data that was written. The request's address
+  and direction are taken without the pin, so a fall at the request edge
+  never turns a read into a write or sends a write to another register.
+  No request is made while ``hresetn`` is low. A core-domain write therefore has up to six wait
   states in 2.0, one more than on 1.4, and a read five, as on 1.4.
 - Release of ``hresetn`` during a core reset. In releases 1.0 to 1.4 the
   AHB side reads the core as out of reset for three ``hclk`` cycles after

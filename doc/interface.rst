@@ -574,8 +574,13 @@ at either edge stops that step straight from the pin, as it stops a write
 to SCRATCH. A fall before the second edge therefore abandons the write with
 no effect, and a write whose request was made carries the data taken at the
 first edge, a whole cycle before the fall, whatever ``hwdata`` does after
-it. No request is made while ``hresetn`` is low. Releases 1.0 to 1.4 differ
-here, as their release notes give (Known Faults).
+it. At the request edge the pin stops only the request itself, and the
+request's address and direction are taken whatever the pin does. A fall at
+that edge therefore makes either no request or one with the transfer's own
+address, direction and data, so a read never becomes a write and a write
+never reaches another register. No request is made while ``hresetn`` is
+low. Releases 1.0 to 1.4 differ here, as their release notes give (Known
+Faults).
 
 The slave's own synchronized reset ends two ``hclk`` cycles after
 ``hresetn`` rises, at the second rising edge of ``hclk`` at which

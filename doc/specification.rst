@@ -214,12 +214,19 @@ The assertion of ``hresetn`` is asynchronous. At the edge where it falls,
 each bit of the transfer state can take either its reset value or its next
 value. The states are encoded as the following table gives, so that SEND
 alone has bits 2 and 1 both set. No such mix is then SEND unless SEND was
-the next state. The request strobe and the write-data load also carry the
-pin, so neither acts at an edge at which ``hresetn`` is low, and a mix that
-gives LOAD loads nothing. The proof ``ahb_reset_split`` shows for every
-state that the register reaches that no mix is SEND unless SEND was next,
-that a request comes only from SEND and a data load only from LOAD, and
-that neither is made while ``hresetn`` is low.
+the next state. The flip of the request toggle and the write-data load
+also carry the pin, so neither acts at an edge at which ``hresetn`` is
+low, and a mix that gives LOAD loads nothing. The request's address and
+direction are loaded in SEND without the pin. At the request edge the pin
+therefore reaches the toggle alone among the request's registers, and a
+toggle that flips carries the transfer's own address, direction and data,
+however the fall divides between the flops. The proof ``ahb_reset_split``
+shows for every state that the register reaches that no mix is SEND unless
+SEND was next, that a request comes only from SEND and a data load only
+from LOAD, and that neither is made while ``hresetn`` is low. The AHB
+reset split bench finds, at each data-phase edge of three bridged
+transfers, the flops whose next value depends on the pin, and deposits
+their mixes of pin-high and pin-low values.
 
 ==============  ======  =====================================================
 State           Code    Meaning

@@ -99,7 +99,7 @@ reason = "the AHB reset port enters its two-stage synchronizer in hclk"
 [[crossing]]
 scheme = "other"
 from   = ["hresetn"]
-reason = "the assertion resets the AHB slave's transfer state and local write straight from the pin, so that a transfer in the first cycle after the release is taken, and the pin also stops at its edge a SCRATCH write, the bridge request and the write-data load, which comes an edge ahead of the request; no mix of a next state and the reset state is SEND unless SEND is the next state, and no request is made while hresetn is low (formal-2.0); the pin drives hreadyout and hresp"
+reason = "the assertion resets the AHB slave's transfer state and local write straight from the pin, so that a transfer in the first cycle after the release is taken, and the pin also stops at its edge a SCRATCH write, the flip of the bridge request toggle and the write-data load, which comes an edge ahead of the request; the request's address and direction are loaded without the pin, so a request that a split edge makes carries the transfer's own fields (bench-2.0-reset-split); no mix of a next state and the reset state is SEND unless SEND is the next state, and no request is made while hresetn is low (formal-2.0); the pin drives hreadyout and hresp"
 
 [[crossing]]
 scheme = "reset"
