@@ -216,8 +216,10 @@ A second bridged write after an  The transfer state is encoded so that no mix of
 ``hresetn`` assertion            next state and the reset state is SEND (Design      edges, and the proof ``ahb_reset_split``
                                  Specification, section 5.2)
 A write of the ``hwdata`` that   A write's data is loaded in LOAD and its request    ``ahb_reset`` run, a fall in each of seven
-follows a fall of ``hresetn``    made in SEND one edge later, both stopped by the    data-phase cycles with ``hwdata`` changed
-                                 pin (Design Specification, section 5.2)
+follows a fall of ``hresetn``    made in SEND one edge later, both stopped by the    data-phase cycles with ``hwdata`` changed,
+                                 pin. The request's address and direction are        and the split bench's mixes of the flops
+                                 loaded without it (Design Specification, section    that the pin reaches at each data-phase
+                                 5.2)                                                edge of three bridged transfers
 A write after ``hresetn`` rises  The AHB side's synchronizer of the core reset runs  ``both_resets`` run, four address edges by
 that ends with ERROR and acts    through an AHB reset                                29 ``rst_n`` offsets
 ===============================  ==================================================  ============================================
@@ -231,7 +233,7 @@ class. The repairs add no flip-flop, so the top's seven core chains keep
 their 1,000-flop bound. The assertion of ``hresetn`` is asynchronous to the
 checks: the design file gives it as an asynchronous reset, and the sign-off
 configuration lists it as a crossing into its synchronizer, the transfer
-state and the request and write-data strobes. Each new test fails on the 1.4 RTL
+state, the request toggle and the write-data strobe. Each new test fails on the 1.4 RTL
 (``bench-2.0-repairs-demo``, ``formal-2.0-demo``). CI runs early sign-off on
 both 2.0 levels (``make r20-early``) and reads the 2.0 lane's design file.
 

@@ -96,16 +96,16 @@ kotare_cmp-1.4,synth_cells,21425
 kotare_cmp-1.4,timed_endpoints,38693
 kotare_cmp-1.4,wire_length_um,327633
 kotare_cmp-2.0,bench_objects_per_kcycle,8000
-kotare_cmp-2.0,cell_area_um2,5173.99
+kotare_cmp-2.0,cell_area_um2,5045.85
 kotare_cmp-2.0,core_area_um2,53311.8
 kotare_cmp-2.0,die_area_um2,53985.1
 kotare_cmp-2.0,excepted_endpoints,256
 kotare_cmp-2.0,exceptions,13
-kotare_cmp-2.0,hold_slack_ns,0.011108
+kotare_cmp-2.0,hold_slack_ns,0.008288
 kotare_cmp-2.0,max_delays_ns,0.8333
 kotare_cmp-2.0,period_ns,0.8333
-kotare_cmp-2.0,power_mw,227.911
-kotare_cmp-2.0,setup_slack_ns,0.032943
-kotare_cmp-2.0,synth_cells,21448
+kotare_cmp-2.0,power_mw,227.395
+kotare_cmp-2.0,setup_slack_ns,0.044598
+kotare_cmp-2.0,synth_cells,21505
 kotare_cmp-2.0,timed_endpoints,38693
-kotare_cmp-2.0,wire_length_um,334933
+kotare_cmp-2.0,wire_length_um,332274
