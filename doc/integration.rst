@@ -540,7 +540,7 @@ The Kotare-CMP Interface Specification, sections 5.4, 8.1, 9.2 and 9.3,
 states these behaviours. Its views are in ``build/handoff/kotare_cmp-2.0``: the top's
 and the 2.0 lane's GDS, netlist, SPEF, LEF and Liberty at SS, TT and FF, both
 modes' constraints, the spare table and the pin comparison. The following
-table gives what the chip changes for the grade, from run R032.
+table gives what the chip changes for the grade, from run R033.
 
 ================================  ==========================================================
 Item                              Release 2.0
@@ -550,15 +550,14 @@ Crossings, ``rst_n``              Bounded by 833.3 ps. ``rst_n`` keeps 400 ps, n
                                   from ``clk`` at the port in both modes
 Port budgets                      As section 3 in ns. The other ports' 40% is 334 ps
 Timing views                      The 2.0 views alone. A 1.4 view does not time 2.0
-Insertion delay                   Mean 342.9 ps at the top's registers at SS and 196.7 ps
-                                  at FF, the lanes' registers 331.9 to 342.1 and 189.7 to
-                                  195.6 ps (``make r20-checks``, check-clock)
-Power, workload, TT               227.9 mW for the block (est.), 1.19 times 1.4's. Leakage
-                                  3.2 mW, 1.4%
+Insertion delay                   Mean 319.2 ps at the top's registers at SS and 182.1 ps
+                                  at FF, the lanes' registers 334.3 to 341.1 and 187.8 to
+                                  194.2 ps (``make r20-checks``, check-clock)
+Power, workload, TT               227.4 mW for the block (est.), 1.19 times 1.4's
 Static IR drop                    1.08% at the top and 0.44% in a lane (est.), at 2.4 mW a
                                   bank and 1.8 mW a register file
-Reset race                        The core reset reaches the AHB side 781.3 ps ahead of an
-                                  acknowledge at SS and 800.3 ps at FF (1.4: 862.1 ps at SS)
+Reset race                        The core reset reaches the AHB side 652.4 ps ahead of an
+                                  acknowledge at SS and 734.9 ps at FF (1.4: 862.1 ps at SS)
 ================================  ==========================================================
 
 The hclk and shift clocks, the scan chains and the tester's sequence of

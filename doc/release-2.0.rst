@@ -14,7 +14,8 @@ Kotare-CMP 2.0 is the 1.2 GHz grade of release 1.4: the core clock runs
 at 833.3 ps, and the register map (ID 0x4B430003), pins, pin table and
 outline are 1.4's, so it drops into 1.4's place (Release 2.0 Timing
 Closure Plan). Its top mends four faults that 1.0 to 1.4 share (section 2),
-so it differs from 1.4 at the page stream, around ``hresetn`` and in one
+and loads a bridge request's address and direction without the ``hresetn``
+pin, so it differs from 1.4 at the page stream, around ``hresetn`` and in one
 more wait state of a bridged write, and nowhere else. The lane is laid
 out again from the 1.4 sources as ``cmp_lane-2.0``, placed four times in
 ``kotare_cmp-2.0``, which is laid out from the 1.4 sources with
@@ -22,10 +23,11 @@ out again from the 1.4 sources as ``cmp_lane-2.0``, placed four times in
 bench is the 1.4 bench with ``eco/release-2.0-tb.patch``, which adds the
 repairs' tests.
 
-Both levels were signed off whole with the release bars (run R032), one
-at a time: the lane, whose layout is R029's byte for byte, and the top on
-the layout of commit ``d2db3bd``, both with the bench and configuration of
-commit ``27311f9``. The verdicts are these, as printed.
+Both levels were signed off whole with the release bars (run R033), one
+at a time: the lane, whose layout is R029's byte for byte, at commit
+``32930da``, and the top on the layout of commit ``506a88b`` at commit
+``78cec6a``, with the same bench and configuration. The verdicts are these,
+as printed.
 
 .. code-block:: text
 
@@ -61,8 +63,10 @@ AHB slave                      State codes READY 000, ERROR_FIRST 001, ERROR_SEC
                                takes its data in LOAD and makes its request in SEND, and
                                ``hresetn`` stops both and a SCRATCH write from the pin,
                                so an abandoned write has no effect or acts once with its
-                               own data. A write has up to six wait states (Design
-                               Specification, section 5.2)
+                               own data. The request's address and direction are loaded
+                               without the pin, which reaches only the request toggle at
+                               the request edge. A write has up to six wait states
+                               (Design Specification, section 5.2)
 Register bridge                The AHB side's synchronizer of the core reset runs
                                through an AHB reset, so a write after ``hresetn`` rises
                                sees the core reset, and one that ends with ERROR has no
@@ -72,9 +76,12 @@ Top layout                     New, in the 1.0 outline with the 987 pins of 1.3,
                                floorplan, 24 chains and the 1.3 plan of 650 spares
 Flow                           Port hold budgets at a reference pin, corner by corner;
                                no hold delay at ``page_ready``; repair to 40 ps at the
-                               top's global routing
+                               top's global routing; the worst 20% of endpoints
+                               reweighted in the top's placement
 Bench                          ``ready_phase`` and ``ready_drops`` runs, the AHB reset
-                               split bench and the proof ``ahb_reset_split``. The
+                               split bench, which also mixes the flops that ``hresetn``
+                               reaches at each data-phase edge of three bridged
+                               transfers, and the proof ``ahb_reset_split``. The
                                ``ahb_reset`` run cuts bridged writes in each data-phase
                                cycle and resets the AHB side after a flush, and
                                ``both_resets`` writes after ``hresetn`` at every
@@ -88,23 +95,25 @@ Register map                   As 1.4
 ==========
 
 The release's targets and figures are given in the following table, from
-R032, with 1.4's beside them.
+R033, with 1.4's beside them.
 
 =========================================  =====================  =====================================
 Target                                     Bound                  Release 2.0
 =========================================  =====================  =====================================
 ``clk`` period                             833.3 ps               833.3 ps (1.4: 1000 ps)
-Setup at SS, functional, lane and top      0 ps                   +51.8 and +32.9 ps (1.4: +48.8 and
+Setup at SS, functional, lane and top      0 ps                   +51.8 and +44.6 ps (1.4: +48.8 and
                                                                   +65.1 ps)
-Setup at SS, shift, top                    0 ps                   +339.4 ps (1.4: +180.4 ps)
-Hold at FF, lane and top                   0 ps                   +8.7 and +11.1 ps (1.4: +10.7 and
+Setup at SS, shift, top                    0 ps                   +363.7 ps (1.4: +180.4 ps)
+Hold at FF, lane and top                   0 ps                   +8.7 and +8.3 ps (1.4: +10.7 and
                                                                   +11.4 ps)
-Flat timing, functional, setup and hold    0 ps                   +32.9 and +8.7 ps
+Flat timing, functional, setup and hold    0 ps                   +44.6 and +8.3 ps
 Stage margins, placement, tree, route      60, 40 and 20 ps       lane +90.1, +45.1, +51.9 ps; top
-                                                                  +52.7 (missed), +41.3, +41.3 ps
+                                                                  +70.7, +43.3, +39.8 ps
+Slack correlation, worst 1,000 endpoints   25 ps                  lane 1 outside (27.3 ps), top 9
+                                                                  outside (up to 39.3 ps), missed
 Outline, pins                              1.0 outline, 1.3 pins  unchanged (sign-off ``frozen`` and
                                                                   goals); 987 and 404 pins compared
-SLVT share                                 35%                    4.1% lane, 8.7% top, 5.4% block
+SLVT share                                 35%                    4.1% lane, 10.0% top, 5.7% block
 Lane utilization, channels                 54% band, 12 um        54.5%, 11.664 um
 IR drop, lane and top shares               1.0% and 2.0%          0.44% and 1.08% (est.)
 Throughput                                 8000 objects/kcycle    8000 objects/kcycle
@@ -113,6 +122,8 @@ Page stream, n pages waiting               2n beats in 2n cycles  met in both ph
                                                                   (1.4: one empty cycle)
 Bridged write as ``hresetn`` falls         none, or once with     28 cuts in 7 data-phase cycles; no
                                            its own data           request with ``hresetn`` low (proof)
+Bridged request at a split ``hresetn``     its own address,       3 transfers, 17 edges, 276 mixes of
+edge                                       direction and data     the flops that the pin reaches
 Bridged write after ``hresetn`` rises,     ERROR with no effect,  116 points; ERROR never with an
 ``rst_n`` low                              or OKAY once           effect
 Coverage, lines and branches               1.4's                  100% lane, 99.7% top, as 1.4
@@ -121,10 +132,10 @@ Equivalence with the 2.0 RTL               proved                 sign-off equiv
                                                                   equivalence tool, both levels
 Formal properties                          hold                   four proofs on the 2.0 RTL
 Scan, capture, reset after shift           pass                   24 chains, longest 999; pass
-Spares                                     1.3's plan             26 clusters, 650, worst flop 23.08 um
-Reset race at SS and FF                    recorded               781.3 and 800.3 ps (1.4: 862.1 ps
+Spares                                     1.3's plan             26 clusters, 650, worst flop 23.12 um
+Reset race at SS and FF                    recorded               652.4 and 734.9 ps (1.4: 862.1 ps
                                                                   at SS)
-Power, workload, TT                        against 1.4            227.9 mW block (1.4: 191.5 mW),
+Power, workload, TT                        against 1.4            227.4 mW block (1.4: 191.5 mW),
                                                                   lane 41.0 mW (1.0: 34.7 mW) (est.)
 =========================================  =====================  =====================================
 
@@ -137,16 +148,13 @@ these items.
 - The timing model gives ``rst_n`` 163 to 300 ps more setup slack than the
   flat block, as on 1.0 to 1.4, because a model cannot carry a maximum
   delay without clock latency.
-- The RC estimate misses 10% on 174 of 269 lane nets and 1,279 of 1,683
-  top nets. One lane endpoint lies 27.3 ps from its signed-off slack, and
-  ten top endpoints, at a link buffer's head and banks' write data and
-  addresses, lie up to 41.2 ps from theirs, as on 1.0 to 1.4.
-- The top's placement keeps +52.7 ps of setup against the flow's 60 ps
-  margin, on ``page_data`` outputs behind one copy of the page reader's
-  beat select that placement left 38 um from the others. The later stages
-  meet their margins, and sign-off gives these paths +35.0 ps. This is a
-  miss of the project's own stage check (``check-margins-top``), not of
-  sign-off.
+- The RC estimate misses 10% on 174 of 269 lane nets and 1,391 of 1,875
+  top nets. One lane endpoint lies 27.3 ps from its signed-off slack after
+  global routing, and nine top endpoints lie up to 39.3 ps from theirs,
+  against the requirements' 25 ps. Six are write-data pins of four banks,
+  where the estimate is slower than sign-off, and three are the bridge's
+  read-data registers, where it is faster. The same misses stand on 1.0
+  to 1.4.
 - The misses of 1.0 to 1.4 that do not concern 2.0's layout stand as
   before.
 
@@ -162,7 +170,10 @@ these items.
 - ``ready_phase`` holds a beat 1 for three or four edges only, from one
   reset timing and seed, and ``ready_drops`` does not catch a commit on
   the previous cycle's ``page_ready``. The AHB reset split bench runs on
-  the RTL alone and splits only the transfer state.
+  the RTL alone and mixes seven register groups of the AHB side, each flop
+  at one of its two clean values, with no metastable value. The 35 flops
+  that split at one data-load edge get 40 of their mixes, and SCRATCH, the
+  captured address phase and the read data are not mixed.
 - The tests of the ``hresetn`` repairs run one seed, so one phase of
   ``hclk`` against ``clk``. The bench's older tests hold ``hresetn`` a
   little under 8 cycles (28.2 to 31.2 ns). The count of core-side writes that shows a second
@@ -178,7 +189,7 @@ these items.
   both corners, where sign-off chooses one a corner, a few ps apart.
 - Paths into and out of the memories are estimates, because the memories
   have a typical view only, with 10% added. Sign-off's worst top path is
-  a link buffer's head position into bank 4's write data, +32.9 ps.
+  a link buffer's head into bank 3's write data, +44.6 ps.
 - Three of the top's sign-off mutants survive, all in lane logic: lane
   2's header tracking (``header_first``), lane 3's pair merge
   (``merge_pair_bits``) and lane 1's clear of a pending pair after a

@@ -94,6 +94,13 @@ R032   c1c2251  2.0 lane    release bars  +51.8 ps     0         +8.7 ps   0    
 R032   c1c2251  2.0 top     release bars  +32.9 ps     0         +11.1 ps  0         0      SIGNOFF PASS --release
 R032   27311f9  2.0 lane    release bars  +51.8 ps     0         +8.7 ps   0         0      SIGNOFF PASS, final bench
 R032   27311f9  2.0 top     release bars  +32.9 ps     0         +11.1 ps  0         0      SIGNOFF PASS, final bench
+R033   b73d664  2.0 top     placement     +57.4 ps     0         n/a       n/a       n/a    fields off the pin, R032 settings
+R033   b73d664  2.0 top     sign-off      +26.0 ps     0         +9.7 ps   0         n/a    timing only, 2 endpoints >25 ps
+R033   506a88b  2.0 top     placement     +70.7 ps     0         n/a       n/a       n/a    worst 20% reweighted
+R033   506a88b  2.0 top     global route  +39.8 ps     0         +11.5 ps  0         n/a    82.5%, 9 endpoints >25 ps
+R033   32930da  2.0 lane    release bars  +51.8 ps     0         +8.7 ps   0         0      SIGNOFF PASS --release, same DEF
+R033   32930da  2.0 top     sign-off      +44.6 ps     0         +8.3 ps   0         0      SIGNOFF PASS, recorded
+R033   78cec6a  2.0 top     release bars  +44.6 ps     0         +8.3 ps   0         0      SIGNOFF PASS --release
 =====  =======  ==========  ============  ===========  ========  ========  ========  =====  ==============================
 
 2. RTL Freeze
