@@ -34,9 +34,11 @@ as printed.
    SIGNOFF PASS cmp_lane-2.0: 30 passed; not applicable: antenna, rebuilt, levels, faults
    SIGNOFF PASS kotare_cmp-2.0: 31 passed; not applicable: antenna, rebuilt, faults
 
-The whole ``make release``, which signs off the lane and the 1.0 to 1.4
-tops with them, takes about four and a half hours and has not been run to
-its end for 2.0. Until it has, 2.0 is not released.
+``make release`` on a clean clone of commit ``7fe661b`` (run R034)
+rebuilt the 2.0 lane and top and the levels of 1.0 to 1.4 byte for byte,
+signed each off with the release bars (SIGNOFF PASS, two lanes and six
+tops) and wrote the hand-off. Its project checks failed only on the known
+misses of section 4, so the release stands with them.
 
 2. Changes from 1.4
 ===================

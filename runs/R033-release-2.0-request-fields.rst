@@ -245,4 +245,5 @@ Commit       Change                                                      Time   
   IDLE_LIMIT read.
 - The bench runs one seed, so one phase of ``hclk`` against ``clk``, in
   make. Seeds 2 to 7 passed in a scratch run outside make.
-- The whole ``make release`` was not run.
+- The whole ``make release`` is not part of this run. R034 ran it on
+  commit ``7fe661b``.

@@ -101,6 +101,7 @@ R033   506a88b  2.0 top     global route  +39.8 ps     0         +11.5 ps  0    
 R033   32930da  2.0 lane    release bars  +51.8 ps     0         +8.7 ps   0         0      SIGNOFF PASS --release, same DEF
 R033   32930da  2.0 top     sign-off      +44.6 ps     0         +8.3 ps   0         0      SIGNOFF PASS, recorded
 R033   78cec6a  2.0 top     release bars  +44.6 ps     0         +8.3 ps   0         0      SIGNOFF PASS --release
+R034   7fe661b  all         release run   +44.6 ps     0         +8.3 ps   0         0      8 SIGNOFF PASS, same DEFs
 =====  =======  ==========  ============  ===========  ========  ========  ========  =====  ==============================
 
 2. RTL Freeze
