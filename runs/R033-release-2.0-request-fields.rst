@@ -219,14 +219,15 @@ Run                                        Figure                               
 6. Continuous Integration
 =========================
 
-A clean clone with an empty ``HOME`` passed all 27 steps of CI at commit
-``7fe661b`` in 15.6 minutes, while a release run shared the machine. The
-later commits of this run change only documents and this record.
+A clean clone with an empty ``HOME`` passed all 27 steps of CI at each
+commit below, the first while a release run shared the machine. The
+commit after the last changes only this record.
 
 ===========  ==========================================================  ========  =======
 Commit       Change                                                      Time      Result
 ===========  ==========================================================  ========  =======
 ``7fe661b``  the mend, its test, the placement setting, the documents    15.6 min  27 pass
+``ea63f06``  the run records, the release run and the documents          13.9 min  27 pass
 ===========  ==========================================================  ========  =======
 
 7. Not Checked
